@@ -1,0 +1,37 @@
+# lanark_atx: RTL to GDS in ASAP7
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+SIGNOFF_CONFIG := signoff/lanark_atx.toml
+THREADS ?= 4
+
+export TMPDIR := /tmp
+
+-include flow/flow.mk
+-include model/murphi/model.mk
+
+.PHONY: help bench test-model early ci signoff
+
+help:
+	@echo "make bench        testbench on the RTL through signoff (design, bench)"
+	@echo "make test-model   reference model tests"
+	@echo "make model        Murphi models of retransmission (outside CI)"
+	@echo "make place        synthesis, floorplan and placement under build/flow"
+	@echo "make early        signoff --early on the placed database"
+	@echo "make ci           what CI runs"
+	@echo "make signoff      everything from a clean checkout to GDS, then sign-off"
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+test-model:
+	python3 -m pytest -q tests
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early build/flow/3_place.odb
+
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	python3 -m pytest -q tests
+	$(MAKE) place check-floorplan
+	signoff run $(SIGNOFF_CONFIG) --early build/flow/3_place.odb

@@ -1,0 +1,84 @@
+# clocks
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name fab_clk -period 1000 [get_ports fab_clk]
+for {set lane 0} {$lane < 8} {incr lane} {
+  create_clock -name up_clk_$lane -period 40000 [get_ports "up_clk\[$lane\]"]
+}
+
+# each lane's forwarded clock is core_clk inverted, so the serializer samples mid-word
+for {set lane 0} {$lane < 8} {incr lane} {
+  create_generated_clock -name tx_fclk_$lane -source [get_ports core_clk] -divide_by 1 -invert [get_ports "tx_fclk\[$lane\]"]
+}
+
+# functional mode holds the root clock muxes on the functional clocks
+set_case_analysis 0 [get_ports test_mode]
+# functional mode holds the scan flops on their D input
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] lanark_atx.common.sdc]
+source /opt/signoff/sdc.tcl
+
+# north edge: stream in
+set north_inputs [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tdest[*] s_axis_tlast s_axis_tvalid m_axis_tready}]
+set fab_reference [at_mean_arrival fab_clk]
+set_input_delay {*}$fab_reference -max 380 $north_inputs
+set_input_delay {*}$fab_reference -min 0 $north_inputs
+
+# north edge: stream out
+set north_outputs [get_ports {s_axis_tready s_axis_dest_ready[*] m_axis_tdata[*] m_axis_tlast m_axis_tvalid}]
+set_output_delay {*}$fab_reference -max 400 $north_outputs
+set_output_delay {*}$fab_reference -min 0 $north_outputs
+
+# south edge: lanes, held 440 to 560 ps ahead of their own forwarded rising edge
+for {set lane 0} {$lane < 8} {incr lane} {
+  set high [expr {16 * $lane + 15}]
+  set low [expr {16 * $lane}]
+  set lane_outputs [get_ports "tx_data\[$high:$low\] tx_valid\[$lane\]"]
+  set_output_delay -clock tx_fclk_$lane -max 440 $lane_outputs
+  set_output_delay -clock tx_fclk_$lane -min -440 $lane_outputs
+}
+
+# south edge: upstream, centre-aligned to up_clk
+for {set lane 0} {$lane < 8} {incr lane} {
+  set high [expr {4 * $lane + 3}]
+  set low [expr {4 * $lane}]
+  set upstream_inputs [get_ports "up_data\[$high:$low\] up_valid\[$lane\]"]
+  set up_reference [at_mean_arrival up_clk_$lane]
+  set_input_delay {*}$up_reference -max 18000 $upstream_inputs
+  set_input_delay {*}$up_reference -min 2000 $upstream_inputs
+}
+
+# crossings: ingest FIFO (fab to core) and read-back FIFO (core to fab)
+# gray pointers and synchronizers carry these, so the bound is one destination period from launch to capture and hold does not apply
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks fab_clk] -to [get_clocks core_clk]
+# asynchronous crossing, the synchronizer settles hold
+set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
+# gray pointers and synchronizers carry these, so the bound is one destination period from launch to capture
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] -to [get_clocks fab_clk]
+# asynchronous crossing, the synchronizer settles hold
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
+
+# crossings: upstream FIFO of each lane (up_clk_i to core) and its clear handshake (core to up_clk_i)
+for {set lane 0} {$lane < 8} {incr lane} {
+  # gray pointers and synchronizers carry these, so the bound is one core_clk period from launch to capture
+  set_max_delay -ignore_clock_latency 1000 -from [get_clocks up_clk_$lane] -to [get_clocks core_clk]
+  # asynchronous crossing, the synchronizer settles hold
+  set_false_path -hold -from [get_clocks up_clk_$lane] -to [get_clocks core_clk]
+  # only the clear request crosses this way, through a synchronizer, bounded by one up_clk period
+  set_max_delay -ignore_clock_latency 40000 -to [get_clocks up_clk_$lane] -from [get_clocks core_clk]
+  # asynchronous crossing, the synchronizer settles hold
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks up_clk_$lane]
+}
+
+# asynchronous resets
+set reset_inputs [get_ports {core_rst_n fab_rst_n up_rst_n[*]}]
+# reset pins are asynchronous and enter through two-stage synchronizers, so they are bounded by the shortest destination period
+set_max_delay -ignore_clock_latency 1000 -from $reset_inputs
+# reset synchronizers settle hold on the asynchronous reset pins
+set_false_path -hold -from $reset_inputs
+
+# scan ports
+# scan_in and scan_out carry data in shift mode only, which the shift constraints time
+set_false_path -from [get_ports {scan_in[*]}]
+# scan_in and scan_out carry data in shift mode only, which the shift constraints time
+set_false_path -to [get_ports {scan_out[*]}]

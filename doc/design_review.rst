@@ -1,0 +1,102 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and were given only the requirements and the plan.
+Each worked concrete cases through it and reported only faults that a failing case shows.
+A second reading of the plan and the requirements found cases S1 to S5.
+Every fix below is in the specification and the interface document, and the last column names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - One in-order queue: a full-window replay on lane 3 (about 1,100 cycles without taking words) puts a lane-3 beat at the head within 8 reads, and the other seven lanes underrun for about 1,000 cycles. Blanking, a disabled lane, a line sent as one burst or a configuration read held by ``m_axis_tready`` do the same.
+     - high
+     - Per-lane queues of 16 beats in the two register files and a 4-beat configuration queue, round-robin dispatch over queues whose gearbox has room, and ``s_axis_dest_ready[8:0]``, which the source must obey.
+     - bench ``test=workload`` (replay on one lane, ``m_axis_tready`` low, every lane at 1000 words per 1000 cycles); bench ``test=config`` (blanking and a disabled lane under load)
+   * - R2
+     - The packetizer registers packet N+1's header in cycle -1 and the request arrives in cycle 0. N+1 is either finished first (first replayed word near cycle 75) or cut. A request that waits mid-packet for the oldest entry replays words overwritten while it waited.
+     - high
+     - The output mux is the commit point for sequence numbers, table entries and window writes. From cycle 0 a waiting request keeps the mux from taking a new header, which waits in the packetizer's output register, and the request is matched only when it wins the mux.
+     - bench ``test=replay`` (requests in each of the four cycles before a packet start, a request mid-packet for the oldest entry)
+   * - R3
+     - The window SRAM has no write mask. With full rows only, a request for the newest packet replays stale words as its CRC. With a partial row flushed, the oldest packet's first words are overwritten.
+     - high
+     - Whole-row writes only, and the reader takes the row being filled from the packer register.
+     - bench ``test=replay`` (newest packet ending mid-row, oldest starting mid-row); Murphi model of the replay pipeline at 4 rows
+   * - R4
+     - With ``up_rst_n[3]`` held 40 ns the upstream side clears its pointer only at its second synchronized edge (about 130 ns), while the core side, open from 56 ns, reads three old messages. With ``up_clk`` stopped, ``core_rst_n`` alone does the same at any length.
+     - high
+     - A four-phase clear handshake per crossing that the read side must see complete after its own reset, a clock-alive detector per ``up_clk``, the lane's upstream closed while its clock is stopped, and least reset lengths derived from the synchronizers.
+     - bench ``test=resets`` (``core_rst_n`` with ``up_clk`` stopped and restarted, each reset alone at its least length in mid-traffic, a reset in each cycle of a crossing transfer)
+   * - R5
+     - With k reads outstanding, a serial drain puts the first replayed word at cycle 7 + k, 10 cycles at k = 3.
+     - medium
+     - The new read issues the cycle after the pointer moves, and responses carry an epoch bit, so stale ones are dropped on return.
+     - bench ``test=replay`` (latency figure, request during a replay)
+   * - R6
+     - ``set_max_delay -datapath_only`` stops OpenSTA's ``read_sdc``, and with the ASAP7 Liberty units ``-max 0.44`` means 0.44 ps.
+     - high
+     - ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``, and every SDC value in ps and fF.
+     - CI flow through global placement; ``signoff run --early`` in both modes
+   * - R7
+     - An inverter alone puts the forwarded edge about 445 ps after the data at SS, 437 ps with derates, and misses the checked window (470 to 552 ps) by 33 ps at SS and 3 ps at FF.
+     - high
+     - An inverter and a buffer chain sized from the Liberty to land at 511 ps at both corners, then the same output buffer and wire as the data.
+     - lane skew table at SS and FF; sign-off output delay items of every lane
+   * - R8
+     - About 144 gates below the taps (one per table entry, lane and parity) add 47 to 98 ps behind each at SS, giving 72 to 123 ps of skew and up to 398 ps of insertion.
+     - high
+     - Gates at tap level only, ICGx4 or stronger, every sink behind exactly one gate, D-input enables for narrow registers.
+     - the project's ``core_clk`` skew and insertion script on the routed design
+   * - R9
+     - Table entries behind a gate whose enable is 0 during reset keep their power-up valid bits, so the first request after reset can hit two entries and replay unwritten words.
+     - high
+     - Every gate's enable includes its domain's synchronized reset.
+     - gate-level simulation from random starts with a request as the first access after reset; the four-state simulation with lanes disabled
+   * - R10
+     - A write that disables lane 2 or changes its line length is applied while the frame's last line is still queued, so the tail is cut or packed with new settings.
+     - medium
+     - Lane settings are double-buffered and applied at the next frame start (enable at the next packet boundary), with a frame counter for the host.
+     - bench ``test=config`` (line length and enable changed with data queued)
+   * - R11
+     - After ``core_rst_n`` alone the source resumes mid-packet and ``cfg_ctrl`` takes a data beat as a header. A beat with TKEEP 0 and TLAST 1 needs a 17th byte count.
+     - medium
+     - After a clear, each destination's beats are dropped through its next TLAST and counted. Null beats carry no bytes and are not queued.
+     - bench ``test=resets`` (a reset in each beat of a configuration packet); bench ``test=errors`` (null last beat)
+   * - R12
+     - At the window row's height, eight 24 um columns and an 8.36 um shadow SRAM need 200.36 um of a 200 um core.
+     - medium
+     - Both shadow SRAMs stand above the window row, flush with the west and east edges, with channels.
+     - CI floorplan check (overlap, halo, channels, pin sides)
+   * - S1
+     - Thirteen packets of 93 words: the write pointer is 185, so the packer holds only word 184 of row 46, and packet 2 starts at word 186. A request for it reads row 46, and a whole-row bypass returns leftover data in words 186 and 187 that the SRAM still holds correctly. The encoder then adds valid parity over wrong words. Lengths that are multiples of four hide it.
+     - high
+     - The bypass selects per word: words below the packer's fill level come from the packer, the rest from the SRAM.
+     - bench ``test=replay`` (oldest packet at every row offset); reference model test of the same case
+   * - S2
+     - Eight lanes leave blanking together with two beats in each gearbox. Dispatch grants fall in cycles 8 to 15, and the last lane's beat reaches its gearbox in cycle 18, so words are missing in cycles 16 and 17 inside a packet. The planned workload starts its lanes staggered and can pass.
+     - medium
+     - Three beats per gearbox, counting beats in flight, so a refill has 16 cycles against 11 needed.
+     - bench ``test=workload_sync`` (all lanes start payload in the same cycle)
+   * - S3
+     - After power-up the host sends a one-beat configuration packet with TLAST. Dropping through the next TLAST after any clear discards it, and the first line to each lane is lost the same way.
+     - medium
+     - A mid-packet bit per destination survives ``core_rst_n``, and only the rest of an interrupted packet is dropped. After ``fab_rst_n``, which loses the bits, the source sends a null last beat to each destination first.
+     - bench ``test=resets``; reference model test
+   * - S4
+     - A read blocked by a full read-back queue holds a settings write in the configuration queue while the frame's first line reaches the packetizer through its own queue, so the frame starts with the old settings.
+     - medium
+     - The interface document fixes the host's order: write after the previous frame has started, read back, then send the new frame's first line.
+     - bench ``test=config`` (read-back stalled)
+   * - S5
+     - Parity follows the last packet word for 8 cycles. A request that arrives as the last word leaves the mux finds the encoder busy until cycle 10, and its first word reaches the pins in cycle 11.
+     - high
+     - Parity counts as part of the packet, and the match and first read are done during the parity, so the first replayed word follows the last parity word with no idle cycle.
+     - bench ``test=replay`` (requests in every cycle of the parity)
