@@ -191,7 +191,8 @@ Each beat is checked as follows.
    * - TKEEP 0 with TLAST 0
      - taken and dropped, counted in ``INGEST_FORMAT_ERRORS``
 
-A dropped beat neither starts nor ends a packet.
+A dropped beat neither starts nor ends a packet, and leaves the drop rule's per-destination bit below unchanged.
+A beat that breaks more than one rule is counted once.
 
 Flow control
 ~~~~~~~~~~~~
@@ -248,7 +249,7 @@ Any other TKEEP is counted in ``INGEST_FORMAT_ERRORS`` and the command is not ex
    * - 7:0
      - opcode: 0x01 write, 0x02 read; any other value is counted in ``INGEST_FORMAT_ERRORS`` and ignored
    * - 15:8
-     - 0
+     - ignored
    * - 31:16
      - register address
    * - 63:32
@@ -387,7 +388,7 @@ Counters are 16 bits, count from 0 after the reset of their domain, and wrap.
      - 32 bits, w from 0 to 63
 
 After ``core_rst_n`` the pending and active copies hold ``LANE_ENABLE`` 0, ``LINE_LENGTH`` 64, ``LINE_PERIOD`` 0, ``DATA_TYPE`` 0x2B and ``FRAME_LINES`` 1.
-A write of ``LINE_LENGTH`` outside 1 to 112 stores 112.
+A write of ``LINE_LENGTH`` whose 32-bit value is 0 or more than 112 stores 112.
 ``DATA_TYPE`` values 0xF0 to 0xFF are reserved for control packets and must not be written.
 The ingest counters are kept on ``fab_clk`` and read through synchronizers, so a read can lag the count by a few cycles.
 
@@ -561,7 +562,8 @@ Good messages pass a queue of 4 messages into ``core_clk``.
 A message is in the crossing output register at the third or fourth rising edge of ``core_clk`` after the rising edge of ``up_clk[i]`` that samples its last nibble, depending on where the synchronizer resolves, provided the queue ahead of it is empty.
 Messages of one lane are executed in the order they arrived.
 A retransmission request stays in the crossing output register until it is served, and the messages behind it wait.
-A message that finds the queue full is lost, which cannot happen at the stated ``up_clk`` rate while ``core_clk`` runs.
+A message that finds the queue full is lost and not counted.
+This can happen only while a request waits behind a packet that an underrun holds up, or while ``core_clk`` is stopped.
 
 Retransmission
 --------------
@@ -581,10 +583,13 @@ A request for sequence number s means go-back-N.
 If s is in the table, the lane sends packet s again, then every later packet in the table in order, each with the same words and parity as the first time, and then goes on with new packets.
 Replayed packets keep their sequence numbers, are not committed again and are not counted in ``PACKETS_SENT``.
 If s is not in the table, the lane sends a retransmission miss packet (a new packet, with its own sequence number) and counts the miss.
+A miss packet follows at most one video packet that the lane had already prepared.
+A miss packet and a shadow read response that wait together leave in either order.
 
 A request that arrives while a packet is being sent (new or replayed, parity included) is served when that packet's last parity word has left.
 The first word of the replay follows that parity word with no idle cycle.
 A request that arrives during a replay ends the replay at the end of the packet being replayed, and the replay restarts from the new sequence number.
+If that number is not in the table, the replay ends there and a miss packet follows.
 Packets that were queued for sending wait until the replay ends.
 
 Latency
@@ -631,7 +636,7 @@ Each is synchronized in every domain it clears, and their effects are as follows
      - Clears every ``fab_clk`` register, the ingest queues and the read-back queue. Lanes keep their settings and go on sending what they already hold, then underrun if a packet is left unfinished. The next packet to every destination is dropped up to its first TLAST.
    * - ``up_rst_n[i]``
      - 4 ``up_clk[i]`` cycles
-     - Clears lane i's upstream receiver and its queue. A frame in progress is lost. Nothing else changes.
+     - Clears lane i's upstream receiver and its queue. A frame in progress is lost. Nothing else changes, the counters of lane i included.
 
 While a reset or a clear is in progress, no port accepts a transfer: ``s_axis_tready`` and ``s_axis_dest_ready`` are low, ``m_axis_tvalid`` and ``tx_valid`` are low, and ``up_valid`` is ignored.
 The ingest outputs fall within 4 ``fab_clk`` cycles of the start of either ``core_rst_n`` or ``fab_rst_n``.
