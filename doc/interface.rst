@@ -192,7 +192,7 @@ Each beat is checked as follows.
      - taken and dropped, counted in ``INGEST_FORMAT_ERRORS``
 
 A dropped beat neither starts nor ends a packet, and leaves the drop rule's per-destination bit below unchanged.
-A beat that breaks more than one rule is counted once.
+A beat counts at most once in each counter, so a faulty beat that is also dropped after a clear counts in both ``INGEST_FORMAT_ERRORS`` and ``INGEST_DROPPED``.
 
 Flow control
 ~~~~~~~~~~~~
@@ -562,8 +562,9 @@ Good messages pass a queue of 4 messages into ``core_clk``.
 A message is in the crossing output register at the third or fourth rising edge of ``core_clk`` after the rising edge of ``up_clk[i]`` that samples its last nibble, depending on where the synchronizer resolves, provided the queue ahead of it is empty.
 Messages of one lane are executed in the order they arrived.
 A retransmission request stays in the crossing output register until it is served, and the messages behind it wait.
-A message that finds the queue full is lost and not counted.
-This can happen only while a request waits behind a packet that an underrun holds up, or while ``core_clk`` is stopped.
+The queue has no full flag, because nothing but the clear handshake crosses back into ``up_clk[i]``.
+The link partner must not send a fifth message while four wait, which at the stated rates can happen only while a request waits behind a packet that an underrun holds up, or while ``core_clk`` is stopped.
+A fifth message overwrites the oldest waiting one.
 
 Retransmission
 --------------
@@ -602,6 +603,7 @@ The delay from the up_clk edge that samples the request's last nibble to the fir
 
 From the cycle in which a request is in the crossing output register, the lane starts no new packet until the request has been served.
 A packet whose first word would have reached the pins in cycle c+3 or later is therefore sent after the replay.
+The one exception is a lane with two miss packets waiting to be sent: a further request then waits without holding back new packets, so that the miss packets can leave behind a packet already prepared.
 
 Shadow registers
 ----------------

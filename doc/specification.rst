@@ -285,7 +285,10 @@ The leaves are held to about 60 ps below the taps, so the budget is met only wit
 The port-register rule (5% of the period or 30 ps, whichever is larger, so 50 ps) binds the output clusters, which sit on their own taps.
 
 Clock gates sit at tap level only, ICGx4 or stronger, and every ``core_clk`` sink is behind exactly one gate.
-The gates are each lane's gate, each lane's RS parity gate and one gate for each shared unit.
+The gates are each lane's gate, each lane's RS parity gate, each lane's output gate and one gate for each shared unit.
+The output gate never stops, so the forwarded clock runs in reset and while the lane is idle.
+A gate whose enable never falls still takes it from a register, since OpenSTA passes no edge through an ICG whose enable is a constant.
+The reset synchronizers of ``core_clk`` stand at the root, ahead of the gates, because every gate's enable depends on them.
 Narrow registers, such as the lookup table entries, use enables on their D inputs.
 
 ``fab_clk`` has its own tree from the north edge, and each ``up_clk[i]`` a small tree in the south band.

@@ -164,23 +164,17 @@ module lane_packetizer (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             state <= IDLE;
-            kind_video <= 1'b0;
-            kind_miss <= 1'b0;
-            remaining <= 7'd0;
             sequence_number <= 8'd0;
         end else if (load) begin
             case (state)
                 IDLE: begin
                     if (start_control || start_video) begin
                         state <= HEADER_1;
-                        kind_video <= start_video;
-                        kind_miss <= miss_valid;
                         sequence_number <= sequence_number + 8'd1;
                     end
                 end
                 HEADER_1: begin
                     state <= HEADER_2;
-                    remaining <= kind_video ? act_line_length - 7'd1 : 7'd3;
                 end
                 HEADER_2: begin
                     state <= HEADER_3;
@@ -189,11 +183,8 @@ module lane_packetizer (
                     state <= PAYLOAD;
                 end
                 PAYLOAD: begin
-                    if (payload_present) begin
-                        remaining <= remaining - 7'd1;
-                        if (remaining == 7'd0) begin
-                            state <= CRC_LOW;
-                        end
+                    if (payload_present && remaining == 7'd0) begin
+                        state <= CRC_LOW;
                     end
                 end
                 CRC_LOW: begin
@@ -203,6 +194,22 @@ module lane_packetizer (
                     state <= IDLE;
                 end
             endcase
+        end
+    end
+
+    // packet kind and payload count, used only while a packet is built
+    always_ff @(posedge clk) begin
+        if (load && state == IDLE) begin
+            kind_video <= !control_pending;
+            kind_miss <= miss_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (load && state == HEADER_1) begin
+            remaining <= kind_video ? act_line_length - 7'd1 : 7'd3;
+        end else if (load && state == PAYLOAD && payload_present) begin
+            remaining <= remaining - 7'd1;
         end
     end
 
