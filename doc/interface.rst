@@ -575,7 +575,7 @@ Window and table
 Each lane keeps the last 1024 words it committed (H0 to C1 of its new packets, without parity) and a table of its last ``LUT_DEPTH`` new packets.
 A packet is committed as it is sent for the first time.
 A table entry is removed when the window overwrites the packet's first word.
-``LUT_DEPTH`` is 16.
+``LUT_DEPTH`` is 8, and ``CAPABILITY`` gives it.
 
 Requests
 ~~~~~~~~

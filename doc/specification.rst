@@ -106,8 +106,9 @@ The bypass is per word: words below the packer's fill level come from the packer
 
 The lookup table holds ``{valid, sequence, start address, length}`` for the last ``LUT_DEPTH`` packets, in ring order.
 An entry is invalidated in the cycle that a word is committed at its start address, so no entry points at overwritten words.
-``LUT_DEPTH`` is 16.
-A stored packet has between 7 and 118 words, so the window covers the last 8 packets of full length and the table the last 16 packets of 64 words or less.
+``LUT_DEPTH`` is 8 (see Size).
+A stored packet has between 7 and 118 words, so eight packets of full length take 944 words and the table, not the window, limits replay coverage to the last 8 packets.
+The window's invalidation of table entries is kept for deeper tables, and at this depth no sequence of packets reaches it.
 
 A request waits in the upstream crossing's output register and is matched only when it wins the output mux.
 From the cycle it is there, the mux takes no new header.

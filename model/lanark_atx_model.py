@@ -357,7 +357,7 @@ class Model:
     Read-back words the model cannot predict (UNDERRUNS, unwritten shadow words) are None.
     """
 
-    def __init__(self, lut_depth=16, eager=True):
+    def __init__(self, lut_depth=8, eager=True):
         self.lut_depth = lut_depth
         self.eager = eager
         self.shadow = [[None] * SHADOW_WORDS for _ in range(LANES)]

@@ -1,5 +1,5 @@
 module lanark_atx #(
-    parameter int LUT_DEPTH = 16
+    parameter int LUT_DEPTH = 8
 ) (
     input  logic         core_clk,
     input  logic         fab_clk,

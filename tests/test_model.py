@@ -210,7 +210,7 @@ def test_control_packets_sent_while_disabled():
 
 def test_replay_oldest_entry_mid_row():
     rng = random.Random(8)
-    model = opened_model()
+    model = opened_model(lut_depth=16)
     enable_lane(model, 5, 93)
     send_lines(model, 5, 13, 93, rng)
     originals = model.packets(5)
@@ -288,7 +288,7 @@ def test_request_during_replay_restarts():
 
 def test_window_wrap_invalidates_oldest():
     rng = random.Random(13)
-    model = opened_model()
+    model = opened_model(lut_depth=16)
     enable_lane(model, 7, 112)
     send_lines(model, 7, 8, 112, rng)
     lane = model.lanes[7]
@@ -308,7 +308,7 @@ def test_window_wrap_invalidates_oldest():
 
 def test_table_ring_keeps_last_entries():
     rng = random.Random(14)
-    model = opened_model()
+    model = opened_model(lut_depth=16)
     enable_lane(model, 2, 1)
     send_lines(model, 2, 20, 1, rng)
     assert model.lanes[2].table_seqs() == list(range(4, 20))
@@ -352,7 +352,7 @@ def test_register_map_reads():
     for address in (0x0000, 0x0001, 0x0005, 0x0006, 0x010F, 0x0119, 0x0200, 0x1200):
         model.read(address)
     assert model.readback_pairs() == [
-        (0x00000000, atx.ID_VALUE), (0x00010000, 16), (0x00050000, 0x12345678),
+        (0x00000000, atx.ID_VALUE), (0x00010000, 8), (0x00050000, 0x12345678),
         (0x00060001, 0), (0x010F0001, 0), (0x01190001, 0), (0x02000001, 0), (0x12000001, 0),
     ]
 

@@ -204,8 +204,11 @@ begin
 
   for i: Slot do
     if !isundefined(sent[i].age) then
-      if sent[i].age < WINDOW_WORDS+1 then
+      if sent[i].age < WINDOW_WORDS then
         sent[i].age := sent[i].age + 1;
+      elsif sent[i].age = WINDOW_WORDS then
+        sent[i].age := WINDOW_WORDS+1;
+        undefine sent[i].length;
       end;
     end;
   end;
