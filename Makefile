@@ -9,6 +9,7 @@ export TMPDIR := /tmp
 
 -include flow/flow.mk
 -include model/murphi/model.mk
+-include scripts/checks.mk
 
 .PHONY: help bench test-model early ci signoff
 
