@@ -111,7 +111,7 @@ module cfg_ctrl #(
     logic [5:0][7:0][15:0]      event_count;
     logic [23:0]                ingest_gray_sync;
     logic [2:0][7:0]            ingest_count;
-    logic [7:0][FIELDS-1:0][15:0] lane_field;
+    logic [FIELDS-1:0][15:0]    lane_field [8];
 
     clock_gate u_cg (
         .clk        (clk),
@@ -281,11 +281,12 @@ module cfg_ctrl #(
         end
     end
 
-    always_ff @(posedge gclk) begin
-        if (!rst_n) begin
-            event_count <= '0;
-        end else begin
-            for (int kind = 0; kind < 6; kind++) begin
+    // kind is a genvar, because Icarus rejects a second select after a variable index
+    for (genvar kind = 0; kind < 6; kind++) begin : g_event
+        always_ff @(posedge gclk) begin
+            if (!rst_n) begin
+                event_count[kind] <= '0;
+            end else begin
                 for (int lane = 0; lane < 8; lane++) begin
                     if (event_seen[kind][lane]) begin
                         event_count[kind][lane] <= event_count[kind][lane] + 16'd1;
@@ -316,8 +317,9 @@ module cfg_ctrl #(
 
     // read select
     always_comb begin
-        lane_field = '0;
+        logic [7:0][15:0] counts;
         for (int lane = 0; lane < 8; lane++) begin
+            lane_field[lane]     = '0;
             lane_field[lane][0]  = {15'd0, pending_enable[lane]};
             lane_field[lane][1]  = {9'd0, pending_length[lane]};
             lane_field[lane][2]  = pending_period[lane];
@@ -331,7 +333,8 @@ module cfg_ctrl #(
             lane_field[lane][16] = frame_count[16*lane+:16];
             lane_field[lane][17] = {13'd0, replay_active[lane], up_alive[lane], act_enable[lane]};
             for (int kind = 0; kind < 6; kind++) begin
-                lane_field[lane][18+kind] = event_count[kind][lane];
+                counts                    = event_count[kind];
+                lane_field[lane][18+kind] = counts[lane];
             end
             lane_field[lane][24] = {8'd0, gpio_value[lane]};
         end

@@ -100,8 +100,9 @@ module ingest_fifo (
     logic [6:0] ram_raddr;
     logic       read_clk;
 
+    // casts in place of [3:0], because Icarus rejects a second select after a variable index
     assign ram_write = |lane_write;
-    assign ram_waddr = {wr_dest[2:0], wptr_bin[wr_dest[2:0]][3:0]};
+    assign ram_waddr = {wr_dest[2:0], 4'(wptr_bin[wr_dest[2:0]])};
 
     ingest_ram u_ram_lo (
         .wclk (wclk),
@@ -136,7 +137,7 @@ module ingest_fifo (
     always_ff @(posedge wclk) begin
         for (int q = 0; q < 8; q++) begin
             for (int slot = 0; slot < 16; slot++) begin
-                if (lane_write[q] && wptr_bin[q][3:0] == 4'(slot)) begin
+                if (lane_write[q] && 4'(wptr_bin[q]) == 4'(slot)) begin
                     last_store[q][slot] <= last_byte;
                 end
             end
@@ -314,14 +315,14 @@ module ingest_fifo (
 
     // beat read
     assign ram_read  = |lane_pop;
-    assign ram_raddr = {rd_queue[2:0], rptr_bin[rd_queue[2:0]][3:0]};
+    assign ram_raddr = {rd_queue[2:0], 4'(rptr_bin[rd_queue[2:0]])};
 
     logic [7:0][3:0] head_last;
     logic [3:0]      rd_last;
 
     always_comb begin
         for (int q = 0; q < 8; q++) begin
-            head_last[q] = last_store[q][rptr_bin[q][3:0]];
+            head_last[q] = last_store[q][4'(rptr_bin[q])];
         end
     end
 

@@ -114,10 +114,11 @@ module lanark_atx #(
     logic [7:0]   up_alive;
 
     // upstream messages
+    // the words are unpacked, because Icarus rejects a second select after a variable index
     logic [7:0]       msg_valid;
     logic [7:0][1:0]  msg_type;
-    logic [7:0][7:0]  msg_arg;
-    logic [7:0][31:0] msg_data;
+    logic [7:0]       msg_arg [8];
+    logic [31:0]      msg_data [8];
     logic [7:0]       msg_ready;
     logic [7:0]       req_valid;
     logic [7:0]       req_ready;

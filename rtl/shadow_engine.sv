@@ -63,8 +63,9 @@ module shadow_engine (
     );
 
     // fixed priority per SRAM: host, then lanes ascending
-    always_comb begin
-        for (int side = 0; side < 2; side++) begin
+    // the side loops are generate loops, because Icarus rejects a second select after a variable index
+    for (genvar side = 0; side < 2; side++) begin : g_eligible
+        always_comb begin
             host_eligible[side] = host_valid && (host_lane[2] == side[0]) && !host_grant[side];
             for (int slot = 0; slot < 4; slot++) begin
                 lane_eligible[side][slot] = tun_valid[4*side+slot] && !lane_grant[side][slot]
@@ -73,12 +74,12 @@ module shadow_engine (
         end
     end
 
-    always_ff @(posedge gclk) begin
-        if (!rst_n) begin
-            host_grant <= '0;
-            lane_grant <= '0;
-        end else begin
-            for (int side = 0; side < 2; side++) begin
+    for (genvar side = 0; side < 2; side++) begin : g_grant
+        always_ff @(posedge gclk) begin
+            if (!rst_n) begin
+                host_grant[side] <= 1'b0;
+                lane_grant[side] <= '0;
+            end else begin
                 host_grant[side] <= host_eligible[side];
                 lane_grant[side] <= '0;
                 if (!host_eligible[side]) begin
@@ -128,8 +129,8 @@ module shadow_engine (
         end
     end
 
-    always_ff @(posedge gclk) begin
-        for (int side = 0; side < 2; side++) begin
+    for (genvar side = 0; side < 2; side++) begin : g_access
+        always_ff @(posedge gclk) begin
             if (host_grant[side]) begin
                 access_addr[side]  <= {host_lane[1:0], host_addr};
                 access_wdata[side] <= host_wdata;
@@ -175,7 +176,7 @@ module shadow_engine (
 
     always_ff @(posedge gclk) begin
         for (int side = 0; side < 2; side++) begin
-            data_word[side] <= access_addr[side][5:0];
+            data_word[side] <= 6'(access_addr[side]);
         end
     end
 
@@ -205,8 +206,8 @@ module shadow_engine (
         end
     end
 
-    always_ff @(posedge gclk) begin
-        for (int side = 0; side < 2; side++) begin
+    for (genvar side = 0; side < 2; side++) begin : g_response
+        always_ff @(posedge gclk) begin
             for (int slot = 0; slot < 4; slot++) begin
                 if (data_lane_read[side][slot]) begin
                     rd_resp_addr[6*(4*side+slot)+:6]   <= data_word[side];
