@@ -139,6 +139,7 @@
   "bench": {
     "top": "lanark_atx_tb",
     "files": [
+      "tb/lanark_atx_ref_pkg.sv",
       "tb/lanark_atx_tb.sv"
     ],
     "inc": [],
@@ -146,7 +147,14 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=burst",
+      "+test=replay",
+      "+test=config",
+      "+test=errors",
+      "+test=shadow",
+      "+test=resets +seed=3 +verilator+rand+reset+2",
+      "+test=sweep +seed=5 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/specification.rst",

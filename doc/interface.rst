@@ -387,7 +387,7 @@ Counters are 16 bits, count from 0 after the reset of their domain, and wrap.
      - RW
      - 32 bits, w from 0 to 63
 
-After ``core_rst_n`` the pending and active copies hold ``LANE_ENABLE`` 0, ``LINE_LENGTH`` 64, ``LINE_PERIOD`` 0, ``DATA_TYPE`` 0x2B and ``FRAME_LINES`` 1.
+After ``core_rst_n``, ``SCRATCH`` and ``GPIO`` read 0, and the pending and active copies hold ``LANE_ENABLE`` 0, ``LINE_LENGTH`` 64, ``LINE_PERIOD`` 0, ``DATA_TYPE`` 0x2B and ``FRAME_LINES`` 1.
 A write of ``LINE_LENGTH`` whose 32-bit value is 0 or more than 112 stores 112.
 ``DATA_TYPE`` values 0xF0 to 0xFF are reserved for control packets and must not be written.
 The ingest counters are kept on ``fab_clk`` and read through synchronizers, so a read can lag the count by a few cycles.
@@ -485,6 +485,7 @@ The parity words follow C1 with no gap.
 Packets are sent back to back when the lane has data and ``LINE_PERIOD`` allows.
 
 ``LINE_PERIOD`` is the least number of cycles between the H0 words of two consecutive video packets of a lane.
+The gap before the first packet of a frame is set by the copy in use for the packet before it.
 A value of 0 or less than the packet length gives back-to-back packets.
 
 A video packet starts only while the lane is enabled, and when the lane has the line's first word.
@@ -611,6 +612,7 @@ Shadow registers
 Each lane has 64 shadow words of 32 bits, reached by tunneled messages of that lane and by the host at 0x1000 + 0x40 i + w.
 The contents are not cleared by any reset and are unknown after power-up until written.
 A tunneled read answers with a shadow read response packet on its own lane, holding the word's value when the read is executed.
+The read is executed within 16 ``core_clk`` cycles of reaching the crossing output register, and its response goes ahead of the next video packet that the lane has not yet prepared.
 
 Accesses of one source are executed in order.
 A host access and a tunneled access, or tunneled accesses of two lanes, reach the engine in an order that the crossings decide, so the order between two sources is free when they reach the block within 16 ``core_clk`` cycles of each other.
@@ -641,7 +643,8 @@ Each is synchronized in every domain it clears, and their effects are as follows
      - Clears lane i's upstream receiver and its queue. A frame in progress is lost. Nothing else changes, the counters of lane i included.
 
 While a reset or a clear is in progress, no port accepts a transfer: ``s_axis_tready`` and ``s_axis_dest_ready`` are low, ``m_axis_tvalid`` and ``tx_valid`` are low, and ``up_valid`` is ignored.
-The ingest outputs fall within 4 ``fab_clk`` cycles of the start of either ``core_rst_n`` or ``fab_rst_n``.
+The ingest outputs fall within 4 ``fab_clk`` cycles of the start of either ``core_rst_n`` or ``fab_rst_n``, ``tx_valid`` within 6 ``core_clk`` cycles of the start of ``core_rst_n``, and ``m_axis_tvalid`` within 8 ``fab_clk`` cycles of the start of either reset.
+An upstream frame whose last nibble falls while ``up_rst_n[i]`` is low, during the upstream clear after ``core_rst_n`` or ``up_rst_n[i]``, or within the opening time after them, may be executed, lost, or counted as a frame or CRC error.
 
 After release, each port opens as follows.
 
