@@ -589,7 +589,8 @@ A miss packet follows at most one video packet that the lane had already prepare
 A miss packet and a shadow read response that wait together leave in either order.
 
 A request that arrives while a packet is being sent (new or replayed, parity included) is served when that packet's last parity word has left.
-The first word of the replay follows that parity word with no idle cycle.
+In general, a request in the crossing output register in cycle c puts its first replayed word at the pins in cycle max(c+6, P+1), where P is the cycle in which the last parity word of the packet in progress reaches the pins.
+The first replayed word therefore follows that parity word with no idle cycle when the request arrived at least 5 cycles before it.
 A request that arrives during a replay ends the replay at the end of the packet being replayed, and the replay restarts from the new sequence number.
 If that number is not in the table, the replay ends there and a miss packet follows.
 Packets that were queued for sending wait until the replay ends.

@@ -115,6 +115,8 @@ From the cycle it is there, the mux takes no new header.
 The reader uses the request and response form of *Modular Refinement - 2*, section "Request-Response Interface for Synchronous Memory".
 It issues reads ahead into a four-entry response queue and counts the reads in flight.
 When a request moves the pointer, the reads in flight are dropped as the same document's section on draining the fetch unit describes, but without waiting: the next read issues in the following cycle, and each response carries an epoch bit, so responses of the old epoch are dropped as they return.
+The response queue itself is emptied in the same cycle, and the count of reads in flight drops by what it held, so only the one read still in the SRAM is left for the epoch to drop.
+Leaving stale responses in the queue to be drained one per cycle would hold back the new read, which is R5's serial drain again.
 
 Latency budget
 ~~~~~~~~~~~~~~
@@ -142,6 +144,40 @@ Latency budget
 The requirement allows 9 cycles, so 3 are spare.
 The previous packet's parity counts as part of that packet, so the lane is between packets only once its last parity word has left.
 A request that arrives earlier is matched and read during that parity, and its first word follows the last parity word with no idle cycle.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+Two Murphi models, run by ``make model`` outside CI, check the retransmission rules before and beside the RTL.
+Both check ownership (no valid table entry points at an overwritten word), data (every replayed word equals the word first sent at that sequence number and offset), order (go-back-N in order, then new packets with no gap or repeat) and freedom from deadlock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - scope
+     - size
+     - left out
+   * - ``retransmission.m``
+     - partner and lane messages, window and table
+     - 4 rows of 4 words, 3 entries, sequence numbers mod 6, packets of 3 to 6 words
+     - the upstream queue (one request at a time)
+   * - ``replay_pipeline.m``
+     - the lane's replay pipeline cycle by cycle: row packer and per-word bypass, single SRAM port, table, match, reader with response queue, count and epoch, commit mux and prepared-packet register, parity as a stall
+     - as above, sequence numbers mod 4, packets of 5 or 6 words, a response queue of 2 rows, parity of 3 cycles
+     - gearbox underruns, the encoder and output registers (pure delay), more than one request at a time
+
+The pipeline model needs a response queue smaller than the window, or the count and the epoch never act, and at least 3 parity cycles, since match, read and capture take 3.
+Window words that no entry owns are poisoned in it, so reading one is an error.
+Each model was seen to fail on injected faults: a whole-row bypass, no bypass, no invalidation, invalidation one word early, a new header while a request waits, no limit on reads in flight and a match in mid-packet.
+
+The models settled these rules:
+
+- A request is matched when the mux would take the next header, which during a replay pre-empts the next replayed header. A second request waits until the first one's answer has left the mux.
+- When a new header lands on the oldest packet's start address, the old entry is invalidated before the new one is allocated in the same cycle.
+- The reader reads the rows from the entry's start row to the row that holds the newest word, so the row being filled can be read twice, first for its old words and last for the new ones.
+- A full row is written in the cycle after its fourth word leaves the mux, and the first read comes no earlier than the cycle after the match, so the single port never sees a read and a write together.
+- A request that reaches the crossing output in the last two parity cycles of the packet in progress sees one or two idle cycles before its first replayed word (the models' counterexample to an earlier rule of no idle cycle at all). The interface document states the general timing.
 
 One-cycle paths
 ~~~~~~~~~~~~~~~

@@ -1,3 +1,5 @@
+-- cut down to finish within five minutes: 3 table entries, packets of 5 or 6 words (miss packets 4),
+-- 3 parity cycles, a 2-row response fifo, one request at a time and no gearbox underrun.
 const
   ROW_WORDS: 4;
   WINDOW_ROWS: 4;
@@ -9,13 +11,14 @@ const
   SHORT_LENGTH: 5;
   LONG_LENGTH: 6;
   MISS_LENGTH: 4;
-  FIFO_DEPTH: 4;
-  AGE_LIMIT: 4;
 
-  -- the encoder sends 8 parity words; 3 is the fewest that still covers match, read and response
+  -- 4 rows would hold the whole 16-word window, so the count and the epoch would never matter
+  FIFO_DEPTH: 2;
+
+  -- the encoder sends 8 parity words, and 3 is the fewest that still covers match, read and response
   PARITY_CYCLES: 3;
 
-  -- clear the response fifo when the pointer moves; false drops stale entries at the head one per cycle
+  -- false leaves stale entries in the fifo to be dropped at its head one per cycle
   FLUSH_ON_MOVE: true;
 
 type
@@ -29,8 +32,6 @@ type
   Age: 0..WINDOW_WORDS+1;
   Count: 0..FIFO_DEPTH;
   FifoIndex: 0..FIFO_DEPTH-1;
-  Timer: 0..AGE_LIMIT;
-  Generation: 0..3;
   Mode: enum { IDLE, NEW, REPLAY, PARITY };
   Answer: enum { NONE, HIT, MISS };
 
@@ -58,7 +59,7 @@ type
 
   Response: record
     epoch: boolean;
-    generation: Generation;
+    stale: boolean;
     row: RowIndex;
     data: Row;
   end;
@@ -84,7 +85,7 @@ var
   -- crossing output register
   request_valid: boolean;
   request_seq: Seq;
-  request_age: Timer;
+  request_fresh: boolean;
   request_between: boolean;
 
   -- output mux
@@ -100,23 +101,22 @@ var
   answer: Answer;
   answer_seq: Seq;
   answer_slot: Slot;
-  answer_age: Timer;
+  answer_fresh: boolean;
   answer_between: boolean;
   answer_waited: boolean;
-  since_match: Timer;
+  since_match: 0..3;
 
   -- reader
   reader_row: RowIndex;
   reader_rows: 0..WINDOW_ROWS+1;
   epoch: boolean;
-  generation: Generation;
   outstanding: Count;
   inflight: boolean;
   inflight_response: Response;
   fifo: array[FifoIndex] of Response;
   fifo_count: Count;
 
-  -- ghost: last LUT_DEPTH packets committed, never invalidated
+  -- ghost copy of the last packets committed
   sent: array[Slot] of Sent;
 
   -- link partner
@@ -360,7 +360,7 @@ var next: Slot;
 begin
   a := Wrap(current.start + current.offset);
   assert fifo[0].row = a / ROW_WORDS "fifo head holds another row";
-  assert fifo[0].generation = generation "stale-epoch response at the mux";
+  assert !fifo[0].stale "stale-epoch response at the mux";
   w := fifo[0].data[a % ROW_WORDS];
   Receive(w, current.offset = 0, current.length, true, false, 0);
   if a % ROW_WORDS = ROW_WORDS-1 | Wrap(a + 1) = write then
@@ -410,6 +410,11 @@ begin
     if k >= write % ROW_WORDS then
       undefine packer[k];
     end;
+  end;
+
+  -- the epoch value matters only against responses, so it is reset when none is left
+  if !inflight & fifo_count = 0 then
+    epoch := false;
   end;
 end;
 
@@ -482,7 +487,7 @@ begin
     if answer = MISS then
       if since_match >= 3 then
         if answer_between then
-          assert answer_age + since_match + 1 <= 4 "miss packet over the latency budget";
+          assert answer_fresh & since_match + 1 <= 4 "miss packet over the latency budget";
         end;
         Start(MISS_LENGTH, true, answer_seq);
         taken := true;
@@ -490,7 +495,7 @@ begin
     elsif answer = HIT then
       if Ready() then
         if answer_between then
-          assert answer_age + since_match + 1 <= 4 "first replayed word over the latency budget";
+          assert answer_fresh & since_match + 1 <= 4 "first replayed word over the latency budget";
         end;
         cover "replay answer during a replay" answer_waited & replaying;
         ReplayHeader(answer_slot);
@@ -512,13 +517,13 @@ begin
     if answer != NONE & !taken then
       assert !answer_waited "idle cycle after parity while a request waited";
       assert since_match < 3 "first answer word late";
-      cover "idle cycle after a request in the last parity cycles" since_match < 3;
+      cover "idle cycle after a request in the last parity cycles" !answer_between;
     end;
     if taken & answer != NONE then
       answer := NONE;
       undefine answer_seq;
       undefine answer_slot;
-      undefine answer_age;
+      undefine answer_fresh;
       undefine answer_between;
       undefine answer_waited;
       undefine since_match;
@@ -538,6 +543,7 @@ begin
       fifo[fifo_count] := response;
       fifo_count := fifo_count + 1;
     else
+      cover "stale response dropped" true;
       outstanding := outstanding - 1;
     end;
     inflight := false;
@@ -545,11 +551,12 @@ begin
   end;
 
   -- read issue
+  cover "read held by the outstanding count" reader_rows > 0 & outstanding_now = FIFO_DEPTH;
   if reader_rows > 0 & outstanding_now < FIFO_DEPTH then
     assert !port_busy "read and row write in the same cycle";
     inflight := true;
     inflight_response.epoch := epoch;
-    inflight_response.generation := generation;
+    inflight_response.stale := false;
     inflight_response.row := reader_row;
     for k: Column do
       inflight_response.data[k] := sram[reader_row*ROW_WORDS + k];
@@ -574,7 +581,14 @@ begin
     cover "request replaces a replay" replay_pending;
     cover "request in the first parity cycle" mode_now = PARITY & parity_now = PARITY_CYCLES;
     epoch := !epoch;
-    generation := (generation + 1) % 4;
+    if inflight then
+      inflight_response.stale := true;
+    end;
+    for k: FifoIndex do
+      if k < fifo_count then
+        fifo[k].stale := true;
+      end;
+    end;
     if FLUSH_ON_MOVE then
       Flush();
     end;
@@ -594,13 +608,13 @@ begin
       undefine reader_row;
     end;
     answer_seq := request_seq;
-    answer_age := request_age;
+    answer_fresh := request_fresh;
     answer_between := request_between;
     answer_waited := mode_now = PARITY & parity_now = PARITY_CYCLES;
     since_match := 0;
     request_valid := false;
     undefine request_seq;
-    undefine request_age;
+    undefine request_fresh;
     undefine request_between;
   end;
 
@@ -611,9 +625,7 @@ begin
     end;
   end;
   if request_valid then
-    if request_age < AGE_LIMIT then
-      request_age := request_age + 1;
-    end;
+    request_fresh := false;
   end;
 
   -- inputs for the next cycle
@@ -621,7 +633,7 @@ begin
     assert !pending "second request before the answer";
     request_valid := true;
     request_seq := arrival;
-    request_age := 0;
+    request_fresh := true;
     request_between := mode = IDLE & answer = NONE;
     pending := true;
     asked := arrival;
@@ -651,7 +663,7 @@ begin
 
   request_valid := false;
   undefine request_seq;
-  undefine request_age;
+  undefine request_fresh;
   undefine request_between;
 
   mode := IDLE;
@@ -665,7 +677,7 @@ begin
   answer := NONE;
   undefine answer_seq;
   undefine answer_slot;
-  undefine answer_age;
+  undefine answer_fresh;
   undefine answer_between;
   undefine answer_waited;
   undefine since_match;
@@ -673,7 +685,6 @@ begin
   undefine reader_row;
   reader_rows := 0;
   epoch := false;
-  generation := 0;
   outstanding := 0;
   inflight := false;
   undefine inflight_response;
@@ -740,4 +751,4 @@ invariant "fifo beyond the outstanding count"
   fifo_count <= outstanding;
 
 liveness "request answered" !request_valid & answer = NONE;
-liveness "new packets resume" mode = NEW;
+

@@ -1,3 +1,4 @@
+-- one request is outstanding at a time, so the up-to-core fifo is left out.
 const
   ROW_WORDS: 4;
   WINDOW_WORDS: 16;
@@ -17,7 +18,8 @@ type
   Age: 0..WINDOW_WORDS+1;
   Phase: enum { IDLE, NEW, REPLAY };
 
-  -- a word is tagged with the packet and offset it was sent at
+  -- a word is tagged with the packet and offset it was sent at, and with 6 sequence numbers and
+  -- packets of 3 or more words no older word at the same address carries the same tag
   Word: record
     seq: Seq;
     offset: Offset;
@@ -56,7 +58,7 @@ var
   request_valid: boolean;
   request_seq: Seq;
 
-  -- ghost: last LUT_DEPTH packets committed, never invalidated
+  -- ghost copy of the last packets committed
   sent: array[Slot] of Sent;
 
   -- link partner
