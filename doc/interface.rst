@@ -192,7 +192,10 @@ Each beat is checked as follows.
      - taken and dropped, counted in ``INGEST_FORMAT_ERRORS``
 
 A dropped beat neither starts nor ends a packet, and leaves the drop rule's per-destination bit below unchanged.
-A beat counts at most once in each counter, so a faulty beat that is also dropped after a clear counts in both ``INGEST_FORMAT_ERRORS`` and ``INGEST_DROPPED``.
+A beat counts at most once in each counter.
+A beat with a non-contiguous TKEEP counts in ``INGEST_FORMAT_ERRORS`` whether or not the drop rule below takes it, and in ``INGEST_DROPPED`` as well when it does.
+A configuration beat with another fault counts in ``INGEST_FORMAT_ERRORS`` only when the drop rule does not take it.
+A beat with TKEEP 0 and TLAST 0 counts only in ``INGEST_FORMAT_ERRORS`` and never ends a drop.
 
 Flow control
 ~~~~~~~~~~~~
@@ -228,7 +231,8 @@ A destination whose bit is clear loses nothing more.
 After ``fab_rst_n`` the bits are lost, so every destination drops its beats up to and including its first beat with TLAST.
 After a ``fab_rst_n`` (power-up included) the source must therefore send a null last beat to each destination it will use before that destination's first packet.
 
-Every beat dropped by this rule is counted in ``INGEST_DROPPED``.
+Every beat dropped by this rule is counted in ``INGEST_DROPPED``, the beat with TLAST that ends the drop included.
+A beat taken between the start of a reset and the fall of ``s_axis_tready`` is lost with the queues, and may or may not be counted.
 
 Configuration
 -------------
@@ -585,14 +589,14 @@ A request for sequence number s means go-back-N.
 If s is in the table, the lane sends packet s again, then every later packet in the table in order, each with the same words and parity as the first time, and then goes on with new packets.
 Replayed packets keep their sequence numbers, are not committed again and are not counted in ``PACKETS_SENT``.
 If s is not in the table, the lane sends a retransmission miss packet (a new packet, with its own sequence number) and counts the miss.
-A miss packet follows at most one video packet that the lane had already prepared.
+At most one video packet that the lane had already prepared goes ahead of each miss packet.
 A miss packet and a shadow read response that wait together leave in either order.
 
 A request that arrives while a packet is being sent (new or replayed, parity included) is served when that packet's last parity word has left.
 In general, a request in the crossing output register in cycle c puts its first replayed word at the pins in cycle max(c+6, P+1), where P is the cycle in which the last parity word of the packet in progress reaches the pins.
 The first replayed word therefore follows that parity word with no idle cycle when the request arrived at least 5 cycles before it.
 A request that arrives during a replay ends the replay at the end of the packet being replayed, and the replay restarts from the new sequence number.
-If that number is not in the table, the replay ends there and a miss packet follows.
+If that number is not in the table, the replay ends there and a miss packet follows, as for any miss.
 Packets that were queued for sending wait until the replay ends.
 
 Latency

@@ -43,14 +43,30 @@ module lane_output (
     logic take_new;
     logic take_replay;
     logic take;
+    logic [3:0] parity_left;
+    logic header_ready;
     logic fclk_inverted;
     logic fclk_buffered;
 
+    // parity count, as in the encoder
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            parity_left <= 4'd0;
+        end else if (rs_in_valid && rs_in_ready && rs_in_last) begin
+            parity_left <= 4'd8;
+        end else if (parity_left != 4'd0) begin
+            parity_left <= parity_left - 4'd1;
+        end
+    end
+
     // source selection
+    // a header is taken only when the encoder takes it in the next cycle, so that a request arriving
+    // during parity still wins the mux
     // a header of either stream waits while a request is pending, and a new header also while a replay runs
     assign advance = !rs_in_valid || rs_in_ready;
-    assign pkt_ready = advance && (in_packet ? !from_replay : !replay_pending);
-    assign rpl_ready = advance && (in_packet ? from_replay : !request_pending);
+    assign header_ready = advance && !(rs_in_valid && rs_in_last) && (parity_left <= 4'd1);
+    assign pkt_ready = in_packet ? (advance && !from_replay) : (header_ready && !replay_pending);
+    assign rpl_ready = in_packet ? (advance && from_replay) : (header_ready && !request_pending);
     assign take_new = pkt_valid && pkt_ready;
     assign take_replay = rpl_valid && rpl_ready;
     assign take = take_new || take_replay;

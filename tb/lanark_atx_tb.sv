@@ -16,6 +16,7 @@ module lanark_atx_tb;
     int t;
     bit behind;
     bit optional;
+    int passed;
     int state;
     bit [31:0] value;
     bit [31:0] alternate;
@@ -157,6 +158,7 @@ module lanark_atx_tb;
   end
 
   bit up_running [8];
+  int up_scheduled [8] = '{default: 0};
   real up_stretch [8];
   real up_align_time [8];
   bit up_align_request [8];
@@ -233,6 +235,7 @@ module lanark_atx_tb;
   bit open_bit [9];
   bit drop_pending [9];
   int ingest_dropped = 0;
+  int closing_beats = 0;
   int ingest_bad_dest = 0;
   int ingest_format = 0;
   int beats_taken = 0;
@@ -297,6 +300,8 @@ module lanark_atx_tb;
   int line_number [8];
   int last_video_h0 [8];
   int last_video_period [8];
+  int lut_depth = 8;
+  bit lut_depth_read = 0;
   int model_underruns [8];
   int model_packets [8];
   int model_requests [8];
@@ -311,11 +316,11 @@ module lanark_atx_tb;
   int gpio_alternate [8];
   int video_packets [8];
   int replays_served [8];
+  int replayed_packets [8];
   int misses_served [8];
   int control_packets [8];
   int payload_errors [8];
   int blank_limit [8];
-  int blank_upper [8];
   int frames_queued [8];
   int snap_length [8];
   int snap_period [8];
@@ -401,6 +406,7 @@ module lanark_atx_tb;
       feed_beats[i] = 0;
       video_packets[i] = 0;
       replays_served[i] = 0;
+      replayed_packets[i] = 0;
       misses_served[i] = 0;
       control_packets[i] = 0;
       payload_errors[i] = 0;
@@ -489,7 +495,7 @@ module lanark_atx_tb;
     if (addr == 0)
       value = 32'h4c415458;
     else if (addr == 1)
-      value = 32'h10;
+      value = lut_depth;
     else if (addr >= 2 && addr <= 4)
       kind = 1;
     else if (addr == 5)
@@ -542,11 +548,16 @@ module lanark_atx_tb;
       return;
     end
     if (ingest_clearing) begin
+      // the fate of a beat taken before the ready outputs fall is not given, so it may count as dropped
+      if (!fab_clearing)
+        closing_beats++;
       open_bit[d] = !b.last;
       return;
     end
     if (drop_pending[d]) begin
       ingest_dropped = (ingest_dropped + 1) & 255;
+      if (!keep_contiguous(b.keep))
+        ingest_format = (ingest_format + 1) & 255;
       if (b.last)
         drop_pending[d] = 0;
       open_bit[d] = 0;
@@ -765,8 +776,8 @@ module lanark_atx_tb;
       if (s_axis_tready !== 1'b0 || s_axis_dest_ready !== 9'd0)
         fail($sformatf("ingest ready high during reset (tready %b, dest_ready %b)", s_axis_tready, s_axis_dest_ready));
     end
-    if (ingest_in_reset && fab_cycle > ingest_close_cycle + 8 && m_axis_tvalid !== 1'b0)
-      fail("m_axis_tvalid high during reset");
+    if ((ingest_in_reset || ingest_clearing) && fab_cycle > ingest_close_cycle + 8 && m_axis_tvalid !== 1'b0)
+      fail("m_axis_tvalid high during a reset or clear");
 
     // ports open after reset
     if (open_deadline >= 0) begin
@@ -802,7 +813,7 @@ module lanark_atx_tb;
   endfunction
 
   function automatic int table_find(int i, int s);
-    for (int k = history[i].size() - 1; k >= 0 && k >= history[i].size() - 16; k--) begin
+    for (int k = history[i].size() - 1; k >= 0 && k >= history[i].size() - lut_depth; k--) begin
       if (committed[i] - history[i][k].first > 1024)
         break;
       if (history[i][k].seq == s)
@@ -840,6 +851,18 @@ module lanark_atx_tb;
     return -1;
   endfunction
 
+  // every request ahead of the first tunneled read misses the table
+  function automatic bit reads_may_pass(int i);
+    int m;
+    m = first_read(i);
+    if (m < 0)
+      return 0;
+    for (int k = 0; k < m; k++)
+      if (messages[i][k].kind == 1 && table_find(i, messages[i][k].argument) >= 0)
+        return 0;
+    return 1;
+  endfunction
+
   function automatic bit is_miss(ref bit [15:0] w[$], input int s);
     return w[0][15:8] == 8'hf1 && w[1] == 4 && w[2] == 0 && w[3] == 0 && w[4] == s && w[5] == 0 && w[6] == 0 && w[7] == 0;
   endfunction
@@ -873,6 +896,7 @@ module lanark_atx_tb;
     replay_queue[i].delete();
     if (hit) begin
       replays_served[i]++;
+      replayed_packets[i]++;
       for (int m = entry + 1; m < history[i].size(); m++)
         replay_queue[i].push_back(history[i][m]);
     end else begin
@@ -948,8 +972,8 @@ module lanark_atx_tb;
       if (entry < 0 && seq == r.argument[7:0])
         for (int m = history[i].size() - 1; m >= 0 && m >= history[i].size() - 40; m--)
           if (history[i][m].seq == r.argument && same_words(w, history[i][m].words)) begin
-            fail($sformatf("lane %0d replayed packet %0d, whose first word is %0d words back and no longer in the window",
-                           i, r.argument, committed[i] - history[i][m].first));
+            fail($sformatf("lane %0d replayed packet %0d, %0d packets back (first word %0d words back), no longer in the table of %0d",
+                           i, r.argument, history[i].size() - m, committed[i] - history[i][m].first, lut_depth));
             entry = m;
             break;
           end
@@ -964,8 +988,14 @@ module lanark_atx_tb;
         commit_packet(i, w, h);
         served = 1;
       end else if (h >= r.t + 4) begin
-        fail($sformatf("lane %0d packet type %02x seq %0d started in cycle %0d while the request for %0d (%s) waits since cycle %0d",
-                       i, kind, seq, h, r.argument, entry >= 0 ? "in the table" : "not in the table", r.t));
+        // a miss may trail one video packet already prepared and a shadow response that waits with it
+        if (entry < 0 && kind == 8'hf0 && reads_may_pass(i))
+          ;
+        else if (entry < 0 && kind < 8'hf0 && r.passed == 0)
+          messages[i][k].passed = 1;
+        else
+          fail($sformatf("lane %0d packet type %02x seq %0d started in cycle %0d while the request for %0d (%0s) waits since cycle %0d",
+                         i, kind, seq, h, r.argument, entry >= 0 ? "in the table" : "not in the table", r.t));
       end
     end
     if (served) begin
@@ -978,6 +1008,7 @@ module lanark_atx_tb;
     if (replay_queue[i].size() > 0) begin
       packet_record expected;
       expected = replay_queue[i].pop_front();
+      replayed_packets[i]++;
       if (!same_words(w, expected.words))
         fail($sformatf("lane %0d replay: expected packet seq %0d again, got type %02x seq %0d", i, expected.seq, kind, seq));
       if (rx_gaps[i] != 0)
@@ -996,7 +1027,7 @@ module lanark_atx_tb;
         fail($sformatf("lane %0d shadow read response with no tunneled read outstanding", i));
       end else begin
         r = messages[i][m];
-        if (first_request(i) >= 0 && first_request(i) < m)
+        if (first_request(i) >= 0 && first_request(i) < m && !reads_may_pass(i))
           fail($sformatf("lane %0d shadow read executed ahead of an earlier retransmission request", i));
         if (length != 4 || w[2] != 0 || w[3] != 0 || w[4] != r.argument || w[7] != 0)
           fail($sformatf("lane %0d shadow read response format: %p", i, w));
@@ -1017,24 +1048,19 @@ module lanark_atx_tb;
       if (m >= 0 && (first_request(i) < 0 || first_request(i) > m) && h > messages[i][m].t + 32)
         fail($sformatf("lane %0d video packet sent in cycle %0d ahead of the response to a shadow read taken in cycle %0d", i, h, messages[i][m].t));
       if (line_number[i] == 0) begin
-        int previous;
-        previous = act_period[i];
         act_length[i] = snap_length[i];
         act_period[i] = snap_period[i];
         act_type[i] = snap_type[i];
         act_lines[i] = snap_lines[i];
         frame_number[i] = frame_count[i];
         frame_count[i]++;
-        blank_upper[i] = (previous > act_period[i] ? previous : act_period[i]) + blank_limit[i];
-        if (last_video_h0[i] >= 0 && previous > act_period[i])
-          last_video_period[i] = act_period[i];
       end
       if (kind != act_type[i][7:0] || length != act_length[i] || w[2] != frame_number[i][15:0] || w[3] != line_number[i][15:0])
         fail($sformatf("lane %0d video packet seq %0d header: expected type %02x L %0d frame %0d line %0d, got %02x %0d %0d %0d",
                        i, seq, act_type[i], act_length[i], frame_number[i] & 16'hffff, line_number[i], kind, length, w[2], w[3]));
       if (last_video_h0[i] >= 0 && h - last_video_h0[i] < last_video_period[i])
         fail($sformatf("lane %0d video packets %0d cycles apart, LINE_PERIOD %0d", i, h - last_video_h0[i], last_video_period[i]));
-      if (last_video_h0[i] >= 0 && blank_limit[i] > 0 && h - last_video_h0[i] > blank_upper[i])
+      if (last_video_h0[i] >= 0 && blank_limit[i] > 0 && h - last_video_h0[i] > last_video_period[i] + blank_limit[i])
         fail($sformatf("lane %0d video packets %0d cycles apart with data queued, LINE_PERIOD %0d", i, h - last_video_h0[i], last_video_period[i]));
       check_payload(i, w, length);
       model_underruns[i] += rx_gaps[i];
@@ -1043,7 +1069,6 @@ module lanark_atx_tb;
         line_number[i] = 0;
       last_video_h0[i] = h;
       last_video_period[i] = act_period[i];
-      blank_upper[i] = act_period[i] + blank_limit[i];
     end
     if (kind != 8'hf0 && kind != 8'hf1 && kind >= 8'hf0)
       fail($sformatf("lane %0d video packet with a reserved type %02x", i, kind));
@@ -1154,6 +1179,7 @@ module lanark_atx_tb;
             r.argument = (f.kind == 3) ? f.argument[5:0] : f.argument;
             r.t = t;
             r.behind = 0;
+            r.passed = 0;
             r.optional = f.optional;
             if (f.kind == 1) begin
               foreach (messages[i][m])
@@ -1270,7 +1296,7 @@ module lanark_atx_tb;
   task automatic up_wait_idle(int i);
     int guard;
     guard = 0;
-    while ((up_queue[i].size() > 0 || up_busy[i] || up_last_pending[i] || up_gap[i] > 0) && guard < 200000) begin
+    while ((up_queue[i].size() > 0 || up_busy[i] || up_last_pending[i] || up_gap[i] > 0 || up_scheduled[i] > 0) && guard < 200000) begin
       @(posedge core_clk);
       guard++;
     end
@@ -1395,11 +1421,13 @@ module lanark_atx_tb;
         messages[i][m].optional = 1;
       messages[i].delete();
     end
-    scratch_state = 0;
+    scratch = 0;
+    scratch_state = 1;
   endfunction
 
   function automatic void on_fab_reset_start();
     ingest_dropped = 0;
+    closing_beats = 0;
     ingest_bad_dest = 0;
     ingest_format = 0;
     for (int i = 0; i < lanes; i++) begin
@@ -1601,6 +1629,17 @@ module lanark_atx_tb;
     for (int d = 0; d < lanes; d++)
       push_null(d);
     push_null(15);
+
+    // table depth from CAPABILITY
+    if (!lut_depth_read) begin
+      bit [31:0] value;
+      cfg_read_capture(16'h0001, value);
+      if (value != 8)
+        fail($sformatf("CAPABILITY %08x, LUT_DEPTH is 8", value));
+      if (value[7:0] != 0 && value[31:8] == 0)
+        lut_depth = value[7:0];
+      lut_depth_read = 1;
+    end
   endtask
 
   task automatic null_all();
@@ -1614,7 +1653,7 @@ module lanark_atx_tb;
   int wait_quiet_quiet;
   int wait_quiet_limit;
 
-  task automatic wait_quiet(int quiet = 300, int limit = 30000);
+  task automatic wait_quiet(int quiet = 300, int limit = 6000);
     wait_quiet_quiet = quiet;
     wait_quiet_limit = limit;
     wait_quiet_request = 1;
@@ -1641,7 +1680,7 @@ module lanark_atx_tb;
         if (pending[d].size() > 0)
           busy = 1;
       for (int i = 0; i < lanes; i++) begin
-        if (feed_words[i] > 0 || rx[i].size() > 0 || tx_valid[i] || up_queue[i].size() > 0 || up_busy[i] || up_last_pending[i])
+        if (feed_words[i] > 0 || rx[i].size() > 0 || tx_valid[i] || up_queue[i].size() > 0 || up_busy[i] || up_last_pending[i] || up_scheduled[i] > 0)
           busy = 1;
         foreach (messages[i][m])
           if (!messages[i][m].optional)
@@ -1699,7 +1738,10 @@ module lanark_atx_tb;
     cfg_sync();
     void'(cfg_read(16'h0000));
     void'(cfg_read(16'h0001));
-    void'(cfg_read_expect(16'h0002, ingest_dropped));
+    if (closing_beats == 0)
+      void'(cfg_read_expect(16'h0002, ingest_dropped));
+    else
+      tag_list.push_back(cfg_read(16'h0002));
     void'(cfg_read_expect(16'h0003, ingest_bad_dest));
     void'(cfg_read_expect(16'h0004, ingest_format));
     for (i = 0; i < lanes; i++) begin
@@ -1735,6 +1777,15 @@ module lanark_atx_tb;
       wait_read(tag_list[n], value);
       addr = read_addr_of[tag_list[n]];
       i = (addr - 16'h0100) >> 5;
+      if (addr == 2) begin
+        if (value < ingest_dropped || value > ingest_dropped + closing_beats)
+          fail($sformatf("INGEST_DROPPED %0d, expected %0d to %0d", value, ingest_dropped, ingest_dropped + closing_beats));
+        else begin
+          ingest_dropped = value;
+          closing_beats = 0;
+        end
+        continue;
+      end
       case (addr & 31)
         22: if (value < model_up_crc[i] || value > model_up_crc[i] + slack_up_crc[i])
           fail($sformatf("lane %0d UP_CRC_ERRORS %0d, expected %0d to %0d", i, value, model_up_crc[i], model_up_crc[i] + slack_up_crc[i]));
@@ -1799,7 +1850,8 @@ module lanark_atx_tb;
       still = (tx_valid[i] || rx[i].size() > 0 || pending[i].size() > 0 || feed_words[i] > 0 || replay_queue[i].size() > 0) ? 0 : still + 1;
     end
     if (still < quiet)
-      fail($sformatf("lane %0d did not go idle", i));
+      fail($sformatf("lane %0d did not go idle (%0d beats pending, %0d words at the pins, %0d packets left to replay)",
+                     i, pending[i].size(), rx[i].size(), replay_queue[i].size()));
   endtask
 
   // the request appears at the crossing output in cycle t, so ask for a frame that ends then
@@ -1809,6 +1861,51 @@ module lanark_atx_tb;
       up_align_time[i] += up_period;
     up_align_request[i] = 1;
   endtask
+
+  // request the oldest table entry of a lane that sends back-to-back packets of length words
+  // the request lands mid-packet at least lead cycles ahead and is served when that packet ends
+  task automatic request_oldest(int i, int length, int lead, output int asked, output int offset);
+    packet_record last;
+    int span;
+    int k;
+    int t;
+    last = history[i][history[i].size() - 1];
+    span = length + 14;
+    k = 1;
+    while (last.h0 + k * span + span / 2 < core_cycle + lead)
+      k++;
+    t = last.h0 + k * span + span / 2;
+    asked = (last.seq + k - lut_depth + 1) & 255;
+    offset = (last.first + (k - lut_depth + 1) * (length + 6)) % 4;
+    request_at(i, t, asked[7:0]);
+  endtask
+
+  // a request at the crossing output in cycle t, sent with the lane's upstream queue idle
+  task automatic request_at(int i, int t, bit [7:0] number);
+    while (request_armed[i])
+      @(negedge core_clk);
+    request_time[i] = t;
+    request_number[i] = number;
+    up_scheduled[i]++;
+    request_armed[i] = 1;
+  endtask
+
+  int request_time [8];
+  bit [7:0] request_number [8];
+  bit request_armed [8] = '{default: 1'b0};
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_request
+    initial forever begin
+      wait (request_armed[lane] == 1);
+      align_frame(lane, request_time[lane]);
+      wait (up_align_request[lane] == 0);
+      while ($realtime < up_align_time[lane] + 1.0)
+        @(negedge core_clk);
+      send_frame(lane, 4'h1, request_number[lane], $urandom);
+      up_scheduled[lane]--;
+      request_armed[lane] = 0;
+    end
+  end
 
   // latency from a pushed beat to its packet start on an idle lane
   task automatic calibrate(int i, int length, output int delay);
@@ -1834,7 +1931,7 @@ module lanark_atx_tb;
     bit [31:0] value;
     int tags [$];
 
-    length = 96;
+    length = 112;
     bring_up();
     for (int i = 0; i < lanes; i++)
       lane_setup(i, length, 0, 8'h2b + i, 8, 0);
@@ -1861,28 +1958,9 @@ module lanark_atx_tb;
       window_words[i] = 0;
     end
 
-    // full-window replay on lane 3, asking for the oldest entry left when the request is served
+    // replay of the whole table on lane 3, from its oldest entry
     wait_core(200);
-    predicted = 0;
-    begin
-      int frame_end;
-      int count;
-      int newest_first;
-      int words;
-      frame_end = core_cycle + 700;
-      count = 0;
-      while (last_video_h0[3] + (count + 1) * (length + 14) <= frame_end + 2)
-        count++;
-      words = committed[3] + count * (length + 6);
-      oldest = next_seq[3] + count - 1;
-      for (int k = 1; k < bound[16]; k++) begin
-        if (words - (committed[3] + (count - 1 - k) * (length + 6)) > 1024)
-          break;
-        oldest = next_seq[3] + count - 1 - k;
-      end
-      predicted = (oldest + 1) & 255;
-    end
-    send_frame(3, 4'h1, predicted[7:0], $urandom);
+    request_oldest(3, length, 800, predicted, oldest);
 
     // read-back held low with reads queued
     wait_core(600);
@@ -1910,10 +1988,11 @@ module lanark_atx_tb;
       end
     $display("workload window: core cycles %0d to %0d (%0d cycles), lowest lane %0d with %0d valid cycles",
              window_start, window_end, window_end - window_start, lowest_lane, lowest);
-    $display("lane 3 full-window replay: requested %0d, replays served %0d, misses %0d", predicted, replays_served[3], misses_served[3]);
+    $display("lane 3 replay from the oldest entry: requested %0d (row offset %0d), %0d packets replayed, misses %0d",
+             predicted, oldest, replayed_packets[3], misses_served[3]);
     $display("FIGURE lane_words_per_kcycle %0d", lowest * 1000 / (window_end - window_start));
-    if (replays_served[3] != 1)
-      fail("the full-window replay on lane 3 did not take place");
+    if (replays_served[3] != 1 || replayed_packets[3] != lut_depth)
+      fail($sformatf("lane 3 replayed %0d packets from its oldest entry, the table holds %0d", replayed_packets[3], lut_depth));
     for (int i = 0; i < lanes; i++)
       if (window_words[i] != window_end - window_start)
         fail($sformatf("lane %0d idle for %0d cycles of the window with data offered", i, window_end - window_start - window_words[i]));
@@ -1986,6 +2065,8 @@ module lanark_atx_tb;
   endtask
 
   task automatic run_replay();
+    int start_count [8];
+    bit [3:0] row_offsets = 0;
     int delay [8];
     int offsets [$];
     int base;
@@ -2062,51 +2143,62 @@ module lanark_atx_tb;
     end
     $display("replay: new packet starts relative to the request, %p", offsets);
 
-    // the oldest entry of a full window, starting at each row offset, and the boundary of the window
-    for (int i = 0; i < lanes; i++) begin
-      lane_setup(i, 63, 0, 8'h25, 16, 1);
-    end
+    // the whole table from its oldest entry at several row offsets, and the entry just past it
+    for (int i = 0; i < lanes; i++)
+      lane_setup(i, i < 4 ? 112 : 63, 0, 8'h25, 1, 1);
     cfg_sync();
-    for (int i = 0; i < lanes; i++) begin
-      push_words(i, 63 * (15 + (i % 4)), 1);
-    end
+    for (int i = 0; i < lanes; i++)
+      push_words(i, (i < 4 ? 112 : 63) * (lut_depth + 3 + (i % 4)), 1);
     for (int i = 0; i < lanes; i++)
       wait_lane_idle(i);
     for (int i = 0; i < lanes; i++) begin
       int oldest;
-      oldest = next_seq[i];
-      for (int k = history[i].size() - 1; k >= 0 && k >= history[i].size() - 16; k--) begin
-        if (committed[i] - history[i][k].first > 1024)
-          break;
-        oldest = history[i][k].seq;
-      end
-      // lanes 6 and 7 ask for the entry just overwritten
-      if (i >= 6)
+      int entry;
+      entry = history[i].size() - lut_depth;
+      oldest = history[i][entry].seq;
+      start_count[i] = replayed_packets[i];
+      // lanes 3 and 7 ask for the entry that just left the table
+      if (i % 4 == 3)
         oldest = (oldest - 1) & 255;
+      else
+        row_offsets |= 1 << (history[i][entry].first % 4);
       send_frame(i, 4'h1, oldest, $urandom, 0, 0);
-      // a second request during the replay restarts it
-      if (i < 4)
-        send_frame(i, 4'h1, (next_seq[i] - 3) & 255, $urandom, 0, 2 + 3 * i);
     end
     up_wait_all();
     for (int i = 0; i < lanes; i++)
       wait_lane_idle(i);
+    for (int i = 0; i < lanes; i++)
+      if (i % 4 != 3 && replayed_packets[i] - start_count[i] != lut_depth)
+        fail($sformatf("lane %0d replayed %0d packets from its oldest entry, the table holds %0d", i, replayed_packets[i] - start_count[i], lut_depth));
+    // a second request after the replay
+    for (int i = 0; i < bound[4]; i++)
+      send_frame(i, 4'h1, (next_seq[i] - 3) & 255, $urandom, 0, 0);
+    up_wait_all();
+    for (int i = 0; i < lanes; i++)
+      wait_lane_idle(i);
 
-    // a request during a replay, aligned near the end of a replayed packet
+    // a request during a replay from the oldest entry, swept across the end of the seventh replayed packet
+    for (int i = 0; i < lanes; i++)
+      lane_setup(i, 112, 0, 8'h26, 1, 1);
+    cfg_sync();
+    for (int i = 0; i < lanes; i++)
+      push_words(i, 112 * lut_depth, 1);
+    for (int i = 0; i < lanes; i++)
+      wait_lane_idle(i);
+    for (int i = 0; i < lanes; i++)
+      send_frame(i, 4'h1, (next_seq[i] - lut_depth) & 255, $urandom);
     for (int n = 0; n < lanes; n++) begin
-      int i;
-      int h;
-      i = n;
-      send_frame(i, 4'h1, (next_seq[i] - 10) & 255, $urandom);
-    end
-    for (int n = 0; n < lanes; n++) begin
-      int count_before;
-      count_before = replays_served[n] + misses_served[n];
-      for (int guard = 0; guard < 3000 && replays_served[n] + misses_served[n] == count_before; guard++)
+      int t;
+      for (int guard = 0; guard < 3000 && first_request(n) < 0; guard++)
         @(negedge core_clk);
-      // replayed packets are 77 words long; aim at the last words of the second one
-      align_frame(n, core_cycle + 154 * 5 - 9 + n);
-      send_frame(n, 4'h1, (next_seq[n] - 4) & 255, $urandom);
+      t = first_request(n) < 0 ? core_cycle : messages[n][first_request(n)].t;
+      for (int guard = 0; guard < 3000 && !(rx[n].size() > 0 && rx_h0[n] > t); guard++)
+        @(negedge core_clk);
+      // lane 7 asks mid-packet for a number not in the table, so the replay ends with a miss
+      if (n == 7)
+        request_at(n, rx_h0[n] + 126 * 7 - 60, (next_seq[n] + 40) & 255);
+      else
+        request_at(n, rx_h0[n] + 126 * 7 - 10 + 3 * n, (next_seq[n] - 4) & 255);
     end
     up_wait_all();
     for (int i = 0; i < lanes; i++)
@@ -2115,12 +2207,52 @@ module lanark_atx_tb;
     // a sequence number that was never sent
     for (int i = 0; i < lanes; i++)
       send_frame(i, 4'h1, (next_seq[i] + 100) & 255, $urandom);
+    up_wait_all();
+    for (int i = 0; i < lanes; i++)
+      wait_lane_idle(i);
+
     // a request mid-packet for the oldest entry
     for (int i = 0; i < lanes; i++)
-      push_words(i, 63 * 2, 1);
-    wait_core(400);
+      lane_setup(i, 63, 0, 8'h27, 1, 1);
+    cfg_sync();
+    for (int i = 0; i < lanes; i++) begin
+      start_count[i] = video_packets[i];
+      push_words(i, 63 * (lut_depth + 14), 1);
+    end
+    for (int i = 0; i < lanes; i++) begin
+      int asked;
+      int offset;
+      wait_video(i, -(start_count[i] + 2));
+      request_oldest(i, 63, 800, asked, offset);
+    end
+    up_wait_all();
     for (int i = 0; i < lanes; i++)
-      send_frame(i, 4'h1, (next_seq[i] - 12) & 255, $urandom);
+      wait_lane_idle(i);
+
+    // three missing requests queued behind a packet held by an underrun, with a shadow read behind them on lanes 0 to 3
+    for (int i = 0; i < lanes; i++)
+      lane_setup(i, 112, 0, 8'h28, 1, 1);
+    cfg_sync();
+    for (int i = 0; i < lanes; i++)
+      push_words(i, 6, 0);
+    for (int i = 0; i < lanes; i++)
+      while (rx[i].size() == 0)
+        @(negedge core_clk);
+    for (int i = 0; i < lanes; i++) begin
+      for (int n = 0; n < 3; n++)
+        send_frame(i, 4'h1, (next_seq[i] + 60 + n) & 255, $urandom, 0, 0);
+      if (i < 4)
+        send_frame(i, 4'h3, 8'h05, 0, 0, 0);
+    end
+    up_wait_all();
+    wait_core(200);
+    for (int i = 0; i < lanes; i++)
+      push_words(i, 112 * 3 - 6, 1);
+    for (int i = 0; i < lanes; i++)
+      wait_lane_idle(i);
+    $display("replay: oldest entries replayed from row offsets %b, underrun cycles %p", row_offsets, model_underruns);
+    if (row_offsets[0] == 0 || row_offsets[3:1] == 0)
+      fail("no replay from the oldest entry at a row-aligned and at a mid-row start");
     up_wait_all();
     wait_quiet();
     $display("FIGURE replay_latency_cycles %0d", latency_max);
@@ -2224,6 +2356,11 @@ module lanark_atx_tb;
     wait_core(2000);
     if (video_packets[6] != 0)
       fail("lane 6 sent video while disabled");
+    for (int i = 0; i < lanes; i++) begin
+      void'(cfg_read_expect(16'h0108 + 16'h20 * i, enable_state[i] == 1));
+      void'(cfg_read_expect(16'h0111 + 16'h20 * i, lane_status_expect(i)));
+    end
+    cfg_sync();
     for (int i = 0; i < bound[7]; i++)
       set_enable(i, 1);
     cfg_sync();
@@ -2452,8 +2589,9 @@ module lanark_atx_tb;
       int length_now;
       length_now = line_number[i] == 0 ? pend_length[i] : act_length[i];
       need = stream[i].size() % length_now;
+      // the words already at the pins are still in stream until their packet is checked
       if (rx[i].size() >= 4)
-        need = rx[i][1] - (rx[i].size() - 4) - stream[i].size();
+        need = rx[i][1] - stream[i].size();
       else if (need != 0)
         need = length_now - need;
       while (need < 0)
@@ -2657,6 +2795,17 @@ module lanark_atx_tb;
     void'(cfg_command(8'h01, 16'h0005, 32'h9999, 16'hffff, 1));
     cfg_write(16'h0005, 32'h4321);
     void'(cfg_read(16'h0005));
+    // a faulty beat that the drop also takes counts in both counters
+    for (int i = 0; i < 2; i++) begin
+      beat_t b;
+      b.data = {$urandom, $urandom, $urandom, $urandom};
+      b.keep = 16'h0ff0;
+      b.dest = i;
+      b.last = 0;
+      b.tag = 0;
+      b.force_offer = 0;
+      pending[i].push_back(b);
+    end
     for (int i = 0; i < lanes; i++) begin
       push_words(i, 24, 1);
       push_words(i, length * 4 - 24, 1);
@@ -2743,23 +2892,25 @@ module lanark_atx_tb;
       check_registers();
     end
 
-    // all three together at least length, mid-traffic, then traffic again
-    for (int i = 0; i < lanes; i++)
-      lane_setup(i, length, 0, 8'h2b, 2, 1);
-    cfg_sync();
-    traffic_on(length);
-    wait_core(300 + $urandom % 500);
-    apply_resets(1, 1, 8'hff);
-    first_access_check();
-    wait_ingest_open();
-    null_all();
-    for (int i = 0; i < lanes; i++)
-      lane_setup(i, length, 0, 8'h2b, 2, 1);
-    cfg_sync();
-    wait_core(500);
-    traffic_off(length);
-    wait_quiet();
-    check_registers();
+    // all three together at least length, mid-traffic at three points, then traffic again
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < lanes; i++)
+        lane_setup(i, length, 0, 8'h2b, 2, 1);
+      cfg_sync();
+      traffic_on(length);
+      wait_core(300 + round * 61 + $urandom % 500);
+      apply_resets(1, 1, 8'hff);
+      first_access_check();
+      wait_ingest_open();
+      null_all();
+      for (int i = 0; i < lanes; i++)
+        lane_setup(i, length, 0, 8'h2b, 2, 1);
+      cfg_sync();
+      wait_core(500);
+      traffic_off(length);
+      wait_quiet();
+      check_registers();
+    end
   endtask
 
   // watchdog
