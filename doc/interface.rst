@@ -608,7 +608,8 @@ The requirement's limit is c+9.
 The delay from the up_clk edge that samples the request's last nibble to the first replayed word is therefore 9 or 10 ``core_clk`` cycles.
 
 From the cycle in which a request is in the crossing output register, the lane starts no new packet until the request has been served.
-A packet whose first word would have reached the pins in cycle c+3 or later is therefore sent after the replay.
+A packet whose first word would have reached the pins in cycle c+3 or later, new or replayed, is therefore sent after the replay.
+The output mux takes a header three cycles before it reaches the pins, so the packet being replayed, which a request during a replay lets finish, is the one whose header the mux has taken.
 The one exception is a lane with two miss packets waiting to be sent: a further request then waits without holding back new packets, so that the miss packets can leave behind a packet already prepared.
 
 Shadow registers
@@ -649,7 +650,8 @@ Each is synchronized in every domain it clears, and their effects are as follows
 
 While a reset or a clear is in progress, no port accepts a transfer: ``s_axis_tready`` and ``s_axis_dest_ready`` are low, ``m_axis_tvalid`` and ``tx_valid`` are low, and ``up_valid`` is ignored.
 The ingest outputs fall within 4 ``fab_clk`` cycles of the start of either ``core_rst_n`` or ``fab_rst_n``, ``tx_valid`` within 6 ``core_clk`` cycles of the start of ``core_rst_n``, and ``m_axis_tvalid`` within 8 ``fab_clk`` cycles of the start of either reset.
-An upstream frame whose last nibble falls while ``up_rst_n[i]`` is low, during the upstream clear after ``core_rst_n`` or ``up_rst_n[i]``, or within the opening time after them, may be executed, lost, or counted as a frame or CRC error.
+A frame that lies entirely inside ``up_rst_n[i]`` is ignored.
+An upstream frame that straddles an edge of ``up_rst_n[i]``, or whose last nibble falls during the upstream clear after ``core_rst_n`` or ``up_rst_n[i]`` or within the opening time after them, may be executed, lost, or counted as a frame or CRC error.
 
 After release, each port opens as follows.
 

@@ -347,6 +347,7 @@ module lanark_atx_tb;
   int latency_max = -1;
   int latency_count = 0;
   int late_count = 0;
+  int served_offset [8][$];
   int window_start = -1;
   int window_end = -1;
   int window_words [8];
@@ -876,6 +877,13 @@ module lanark_atx_tb;
     bound = r.t + 7;
     if (rx_last_end[i] + 1 > bound)
       bound = rx_last_end[i] + 1;
+    // c is t or t+1, so the first replayed word is due in max(t+6, P+1) to max(t+7, P+1)
+    if (hit && !r.behind) begin
+      served_offset[i].push_back(r.t - rx_last_end[i]);
+      if (h < r.t + 6)
+        fail($sformatf("lane %0d request for %0d (at crossing output in cycle %0d) served early: first word in cycle %0d, previous packet ended in cycle %0d",
+                       i, r.argument, r.t, h, rx_last_end[i]));
+    end
     if (h > bound) begin
       late_count++;
       fail($sformatf("lane %0d request for %0d (at crossing output in cycle %0d) served late: first word in cycle %0d, previous packet ended in cycle %0d",
@@ -1007,6 +1015,10 @@ module lanark_atx_tb;
     // go-back-N continuation
     if (replay_queue[i].size() > 0) begin
       packet_record expected;
+      // a replayed header that reaches the pins in c+3 or later is held back, as a new one is (c is t or t+1)
+      if (k >= 0 && !messages[i][k].behind && h >= messages[i][k].t + 4)
+        fail($sformatf("lane %0d went on replaying in cycle %0d after the request for %0d at the crossing output in cycle %0d",
+                       i, h, messages[i][k].argument, messages[i][k].t));
       expected = replay_queue[i].pop_front();
       replayed_packets[i]++;
       if (!same_words(w, expected.words))
@@ -2204,6 +2216,66 @@ module lanark_atx_tb;
     for (int i = 0; i < lanes; i++)
       wait_lane_idle(i);
 
+    // a request from five cycles before to two after the last parity word of the lane's last packet
+    for (int i = 0; i < lanes; i++)
+      lane_setup(i, 40, 0, 8'h29, 1, 1);
+    cfg_sync();
+    for (int i = 0; i < lanes; i++) begin
+      start_count[i] = video_packets[i];
+      served_offset[i].delete();
+      push_words(i, 40 * 24, 1);
+    end
+    for (int i = 0; i < lanes; i++) begin
+      packet_record last;
+      int left;
+      wait_video(i, -(start_count[i] + 3));
+      last = history[i][history[i].size() - 1];
+      left = start_count[i] + 24 - video_packets[i];
+      request_at(i, last.h0 + left * 54 + 53 + i - 5, (last.seq + left - 2) & 255);
+    end
+    up_wait_all();
+    for (int i = 0; i < lanes; i++)
+      wait_lane_idle(i);
+    for (int i = 0; i < lanes; i++)
+      if (served_offset[i].size() != 1 || served_offset[i][0] != i - 5)
+        fail($sformatf("lane %0d request placed %0d cycles after the last parity word was served at offsets %p", i, i - 5, served_offset[i]));
+
+    // a second request during a replay from the oldest entry, placed against the last parity word of the
+    // seventh replayed packet, with the reader ahead; it asks for an entry other than the eighth
+    for (int round = 0; round < 2; round++) begin
+      int offset [8];
+      for (int i = 0; i < lanes; i++) begin
+        lane_setup(i, 112, 0, 8'h2a + round, 1, 1);
+        offset[i] = round == 0 ? i - 7 : (i < 4 ? -5 - i : -5 - 9 * (i - 3));
+      end
+      cfg_sync();
+      for (int i = 0; i < lanes; i++)
+        push_words(i, 112 * lut_depth, 1);
+      for (int i = 0; i < lanes; i++)
+        wait_lane_idle(i);
+      for (int i = 0; i < lanes; i++) begin
+        served_offset[i].delete();
+        send_frame(i, 4'h1, (next_seq[i] - lut_depth) & 255, $urandom);
+      end
+      for (int n = 0; n < lanes; n++) begin
+        int t;
+        for (int guard = 0; guard < 3000 && first_request(n) < 0; guard++)
+          @(negedge core_clk);
+        t = first_request(n) < 0 ? core_cycle : messages[n][first_request(n)].t;
+        for (int guard = 0; guard < 3000 && !(rx[n].size() > 0 && rx_h0[n] > t); guard++)
+          @(negedge core_clk);
+        request_at(n, rx_h0[n] + 126 * 6 + 125 + offset[n], (next_seq[n] - (round == 0 ? lut_depth : 5)) & 255);
+      end
+      up_wait_all();
+      for (int i = 0; i < lanes; i++)
+        wait_lane_idle(i);
+      // up to two cycles before the last parity word the mux may already hold the next header, which then goes first
+      for (int i = 0; i < lanes; i++)
+        if (served_offset[i].size() != 2 || served_offset[i][1] != offset[i] && !(offset[i] >= -2 && served_offset[i][1] == offset[i] - 126))
+          fail($sformatf("lane %0d second request placed %0d cycles after a replayed packet's last parity word was served at offsets %p", i, offset[i], served_offset[i]));
+      $display("replay: second request against the seventh replayed packet, offsets %p", offset);
+    end
+
     // a sequence number that was never sent
     for (int i = 0; i < lanes; i++)
       send_frame(i, 4'h1, (next_seq[i] + 100) & 255, $urandom);
@@ -2722,12 +2794,26 @@ module lanark_atx_tb;
     check_registers();
 
     // a frame sent entirely inside up_rst_n is ignored
+    // the driver's hold after release is lifted so that the frame starts at once, three up_clk
+    // edges into the reset, and its 16 nibbles end five edges before the release
     fork
-      apply_resets(0, 0, 8'h0f, 8, 8, 20);
+      apply_resets(0, 0, 8'h0f, 8, 8, 24);
       begin
-        wait_core(5);
+        int start [4];
+        bit [3:0] left;
         for (int i = 0; i < bound[4]; i++)
-          up_queue[i].push_back('{bits: up_frame(4'h4, 0, 32'h66), nibbles: 16, gap: 0, outcome: 0, kind: 4'h0, argument: 0, data: 0, optional: 0});
+          start[i] = up_edges[i];
+        left = 4'hf;
+        while (left != 0) begin
+          @(negedge core_clk);
+          for (int i = 0; i < bound[4]; i++)
+            if (left[i] && up_edges[i] >= start[i] + 3) begin
+              left[i] = 0;
+              up_reset_release[i] = 0;
+              up_gap[i] = 0;
+              up_queue[i].push_back('{bits: up_frame(4'h4, 0, 32'h66), nibbles: 16, gap: 0, outcome: 0, kind: 4'h0, argument: 0, data: 0, optional: 0});
+            end
+        end
       end
     join
     up_wait_all();
@@ -2806,9 +2892,10 @@ module lanark_atx_tb;
       b.force_offer = 0;
       pending[i].push_back(b);
     end
+    // lanes 0 to 3 lose their first packet to the drop, so each lane is left whole lines
     for (int i = 0; i < lanes; i++) begin
       push_words(i, 24, 1);
-      push_words(i, length * 4 - 24, 1);
+      push_words(i, length * 4 - (i < 4 ? 0 : 24), 1);
     end
     cfg_sync();
     wait_quiet();
