@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by readers who had no part in it and were given only the requirements and the plan.
 Each worked concrete cases through it and reported only faults that a failing case shows.
-A second reading of the plan and the requirements found cases S1 to S5.
+A second reading of the plan and the requirements found cases S1 to S5, and the Murphi models of the retransmission protocol found M1 and M2.
 Every fix below is in the specification and the interface document, and the last column names the test or run that covers it.
 
 .. list-table::
@@ -34,7 +34,7 @@ Every fix below is in the specification and the interface document, and the last
      - With ``up_rst_n[3]`` held 40 ns the upstream side clears its pointer only at its second synchronized edge (about 130 ns), while the core side, open from 56 ns, reads three old messages. With ``up_clk`` stopped, ``core_rst_n`` alone does the same at any length.
      - high
      - A four-phase clear handshake per crossing that the read side must see complete after its own reset, a clock-alive detector per ``up_clk``, the lane's upstream closed while its clock is stopped, and least reset lengths derived from the synchronizers.
-     - bench ``test=resets`` (``core_rst_n`` with ``up_clk`` stopped and restarted, each reset alone at its least length in mid-traffic, a reset in each cycle of a crossing transfer)
+     - bench ``test=resets`` (``core_rst_n`` with ``up_clk`` stopped and restarted, each reset alone at its least length in mid-traffic); bench ``test=sweep`` (a reset in each cycle of a crossing transfer)
    * - R5
      - With k reads outstanding, a serial drain puts the first replayed word at cycle 7 + k, 10 cycles at k = 3.
      - medium
@@ -69,7 +69,7 @@ Every fix below is in the specification and the interface document, and the last
      - After ``core_rst_n`` alone the source resumes mid-packet and ``cfg_ctrl`` takes a data beat as a header. A beat with TKEEP 0 and TLAST 1 needs a 17th byte count.
      - medium
      - After a clear, each destination's beats are dropped through its next TLAST and counted. Null beats carry no bytes and are not queued.
-     - bench ``test=resets`` (a reset in each beat of a configuration packet); bench ``test=errors`` (null last beat)
+     - bench ``test=sweep`` (resets across a configuration beat); bench ``test=resets`` (drop after a clear); bench ``test=errors`` (null last beat)
    * - R12
      - At the window row's height, eight 24 um columns and an 8.36 um shadow SRAM need 200.36 um of a 200 um core.
      - medium
@@ -84,7 +84,7 @@ Every fix below is in the specification and the interface document, and the last
      - Eight lanes leave blanking together with two beats in each gearbox. Dispatch grants fall in cycles 8 to 15, and the last lane's beat reaches its gearbox in cycle 18, so words are missing in cycles 16 and 17 inside a packet. The planned workload starts its lanes staggered and can pass.
      - medium
      - Three beats per gearbox, counting beats in flight, so a refill has 16 cycles against 11 needed.
-     - bench ``test=workload_sync`` (all lanes start payload in the same cycle)
+     - bench ``test=burst`` (all lanes start payload in the same cycle after blanking)
    * - S3
      - After power-up the host sends a one-beat configuration packet with TLAST. Dropping through the next TLAST after any clear discards it, and the first line to each lane is lost the same way.
      - medium
@@ -100,3 +100,13 @@ Every fix below is in the specification and the interface document, and the last
      - high
      - Parity counts as part of the packet, and the match and first read are done during the parity, so the first replayed word follows the last parity word with no idle cycle.
      - bench ``test=replay`` (requests in every cycle of the parity)
+   * - M1
+     - The plan's rule that the first replayed word follows the last parity word with no idle cycle: a request that reaches the crossing output in the last two parity cycles is matched too late for that, since match, read and capture take 3 cycles (counterexample of the replay pipeline model).
+     - low
+     - The interface document gives the general timing, first replayed word at max(c+6, P+1), which stays within the 9-cycle limit.
+     - bench ``test=replay`` (a request in each of the last three parity cycles)
+   * - M2
+     - If stale responses stay in the response queue after a request moves the pointer and drain one per cycle, the count holds back the new read and the restarted replay starts one cycle late (counterexample of the replay pipeline model, R5 again).
+     - medium
+     - The response queue is emptied when the pointer moves, and only the read still in the SRAM is dropped by its epoch bit.
+     - bench ``test=replay`` (a request during a replay with the reader ahead); the replay pipeline model
