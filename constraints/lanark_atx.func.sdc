@@ -14,6 +14,8 @@ for {set lane 0} {$lane < 8} {incr lane} {
 set_case_analysis 0 [get_ports test_mode]
 # functional mode holds the scan flops on their D input
 set_case_analysis 0 [get_ports scan_en]
+# the tester holds scan_clk low in functional mode, and the root clock muxes do not block it by their select alone
+set_case_analysis 0 [get_ports scan_clk]
 
 source [file join [file dirname [info script]] lanark_atx.common.sdc]
 source /opt/signoff/sdc.tcl
@@ -38,6 +40,10 @@ for {set lane 0} {$lane < 8} {incr lane} {
   set_output_delay -clock tx_fclk_$lane -min -440 $lane_outputs
 }
 
+# forwarded clocks: bounded to land within one core_clk cycle, the window against data is above
+set_output_delay -clock core_clk -max 0 [get_ports {tx_fclk[*]}]
+set_output_delay -clock core_clk -min 0 [get_ports {tx_fclk[*]}]
+
 # south edge: upstream, centre-aligned to up_clk
 for {set lane 0} {$lane < 8} {incr lane} {
   set high [expr {4 * $lane + 3}]
@@ -49,7 +55,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
 }
 
 # crossings: ingest FIFO (fab to core) and read-back FIFO (core to fab)
-# gray pointers and synchronizers carry these, so the bound is one destination period from launch to capture and hold does not apply
+# gray pointers and synchronizers carry these, so the bound is one destination period from launch to capture
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks fab_clk] -to [get_clocks core_clk]
 # asynchronous crossing, the synchronizer settles hold
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
@@ -70,7 +76,12 @@ for {set lane 0} {$lane < 8} {incr lane} {
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks up_clk_$lane]
 }
 
-# asynchronous resets
+# asynchronous resets, each given the clock of its own domain so the path has a start
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock fab_clk 0 [get_ports fab_rst_n]
+for {set lane 0} {$lane < 8} {incr lane} {
+  set_input_delay -clock up_clk_$lane 0 [get_ports "up_rst_n\[$lane\]"]
+}
 set reset_inputs [get_ports {core_rst_n fab_rst_n up_rst_n[*]}]
 # reset pins are asynchronous and enter through two-stage synchronizers, so they are bounded by the shortest destination period
 set_max_delay -ignore_clock_latency 1000 -from $reset_inputs
@@ -78,7 +89,13 @@ set_max_delay -ignore_clock_latency 1000 -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # scan ports
-# scan_in and scan_out carry data in shift mode only, which the shift constraints time
-set_false_path -from [get_ports {scan_in[*]}]
-# scan_in and scan_out carry data in shift mode only, which the shift constraints time
-set_false_path -to [get_ports {scan_out[*]}]
+set_input_delay -clock core_clk 0 [get_ports {scan_in[*]}]
+set_output_delay -clock core_clk 0 [get_ports {scan_out[*]}]
+# the chains are stitched after placement, and until then scan_in drives nothing and an exception on the scan ports would match no path
+set scan_loads [get_pins -quiet -of_objects [get_nets -quiet {scan_in[*]}] -filter "direction == input"]
+if {[llength $scan_loads]} {
+  # scan_in and scan_out carry data in shift mode only, which the shift constraints time
+  set_false_path -from [get_ports {scan_in[*]}]
+  # scan_in and scan_out carry data in shift mode only, which the shift constraints time
+  set_false_path -to [get_ports {scan_out[*]}]
+}

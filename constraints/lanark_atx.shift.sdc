@@ -10,7 +10,13 @@ source [file join [file dirname [info script]] lanark_atx.common.sdc]
 source /opt/signoff/sdc.tcl
 
 # every port against scan_clk, 2 ns outside
-set shift_inputs [get_ports {core_rst_n fab_rst_n up_rst_n[*] scan_en scan_in[*] s_axis_* m_axis_tready up_data[*] up_valid[*]}]
+# the functional clock ports are plain inputs here, blocked at the root clock muxes
+set shift_inputs {}
+foreach port [all_inputs] {
+  if {[get_name $port] ni {scan_clk test_mode}} {
+    lappend shift_inputs $port
+  }
+}
 set scan_reference [at_mean_arrival scan_clk]
 set_input_delay {*}$scan_reference -max 2000 $shift_inputs
 set_input_delay {*}$scan_reference -min 0 $shift_inputs

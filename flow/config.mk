@@ -17,14 +17,16 @@ export ADDITIONAL_LIBS = $(kit)/lib/NLDM/fakeregfile_128x64.lib \
                          $(kit)/lib/NLDM/fakeram7_256x32.lib
 
 # synthesis, mapped at the slow corner for 1 GHz
-# LVT comes first because the first flavour gives the flops and clock buffers.
-# The stock adder map (FAx1, HAxp5) and the default abc run inside synth leave slow carry chains, so both are off.
+# lvt comes first because the first flavour gives the flops and clock buffers
+# the stock adder map (FAx1, HAxp5) and the abc run inside synth leave slow carry chains, so both are off
+# yosys's own parser rejects declarations inside functions, slang reads the RTL as written
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 export SYNTH_HIERARCHICAL = 0
+export SYNTH_HDL_FRONTEND = slang
 export GDS_ALLOW_EMPTY = fake.*
 
 # run time

@@ -144,9 +144,10 @@ def check_placed(block, settings):
     missing = [name for name in settings["keepout_obstruction_layers"] if name not in covered]
     report("keepout obstruction", not missing,
            f"routing obstruction over the keep-out on {sorted(covered)}" + (f", missing {missing}" if missing else ""))
-    blocked = any(box_um(block, blockage.getBBox()) [0] <= keepout[0] + 1e-6 and not blockage.isSoft()
-                  and overlap(box_um(block, blockage.getBBox()), keepout) for blockage in block.getBlockages())
-    report("keepout placement blockage", blocked, "hard placement blockage over the keep-out")
+    hard = [box_um(block, blockage.getBBox()) for blockage in block.getBlockages() if not blockage.isSoft()]
+    blocked = any(box[0] <= keepout[0] + 1e-6 and box[1] <= keepout[1] + 1e-6 and box[2] >= keepout[2] - 1e-6
+                  and box[3] >= keepout[3] - 1e-6 for box in hard)
+    report("keepout placement blockage", blocked, "hard placement blockage covering the keep-out")
     rows = [row.getName() for row in block.getRows() if overlap(box_um(block, row.getBBox()), keepout)]
     report("keepout rows", not rows, f"{len(rows)} rows reach into the keep-out")
     supply = 0
@@ -328,7 +329,7 @@ def check_placed(block, settings):
     # scan
     plain = [inst.getName() for inst in block.getInsts() if re.match(r"DFF[HL]Q", inst.getMaster().getName())]
     scan_flops = [inst for inst in block.getInsts() if re.match(r"SDF[HL]x", inst.getMaster().getName())]
-    report("scan flops", not plain and scan_flops,
+    report("scan flops", not plain and len(scan_flops) > 0,
            f"{len(scan_flops)} scan flops, {len(plain)} plain" + (f": {plain[:3]}" if plain else ""))
     enable = block.findBTerm("scan_en")
     enable_net = enable.getNet() if enable is not None else None

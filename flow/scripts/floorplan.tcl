@@ -1,9 +1,21 @@
-source [file join [file dirname [info script]] libraries.tcl]
+set flow_dir $::env(FLOW_DIR)
+set project_root $::env(PROJECT_ROOT)
 set settings_file $project_root/flow/floorplan.json
 proc setting {key} {
   global settings_file
   return [exec python3 -c "import json, sys; print(json.load(open(sys.argv\[1\]))\[sys.argv\[2\]\])" $settings_file $key]
 }
+
+# technology, cells and macros
+set kit $::env(FLOW_HOME)/platforms/asap7
+read_lef $kit/lef/asap7_tech_1x_201209.lef
+foreach flavour {L R SL} {
+  read_lef $kit/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach macro {fakeregfile_128x64 fakeram_256x64 fakeram7_256x32} {
+  read_lef $kit/lef/$macro.lef
+}
+source [file join [file dirname [info script]] libraries.tcl]
 
 read_verilog $flow_dir/1_synth.v
 link_design lanark_atx
@@ -38,6 +50,7 @@ initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
   -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
 source $kit/openRoad/make_tracks.tcl
+set_routing_layers -signal M1-M7 -clock M4-M7
 
 set core [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / 1000.0}]
@@ -50,7 +63,7 @@ set die [$block getDieArea]
 set keepout [setting keepout_um]
 set keepout_x0 [expr {$core_x1 - $keepout}]
 set keepout_y1 [expr {$core_y0 + $keepout}]
-set placement_block [odb::dbBlockage_create $block [expr {round($keepout_x0 * 1000)}] [$core yMin] [$core xMax] [expr {round($keepout_y1 * 1000)}]]
+odb::dbBlockage_create $block [expr {round($keepout_x0 * 1000)}] [$core yMin] [$core xMax] [expr {round($keepout_y1 * 1000)}]
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
     [expr {round($keepout_x0 * 1000)}] [$die yMin] [$die xMax] [expr {round($keepout_y1 * 1000)}]

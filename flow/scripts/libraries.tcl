@@ -1,16 +1,6 @@
-# kit views: technology, cells in three flavours, SRAM macros, slow corner
+# slow corner views: cells in three flavours and the SRAM macros
 set kit $::env(FLOW_HOME)/platforms/asap7
-set flow_dir $::env(FLOW_DIR)
-set project_root $::env(PROJECT_ROOT)
 set sram_masters {fakeregfile_128x64 fakeram_256x64 fakeram7_256x32}
-
-read_lef $kit/lef/asap7_tech_1x_201209.lef
-foreach flavour {L R SL} {
-  read_lef $kit/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-foreach macro $sram_masters {
-  read_lef $kit/lef/$macro.lef
-}
 
 foreach flavour {LVT RVT SLVT} {
   foreach group {AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz \

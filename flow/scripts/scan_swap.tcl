@@ -1,7 +1,6 @@
-# Swap every plain flop for its scan twin in place. DFFHQN and SDFH both drive QN = !D
-# while SE is low, so the function is unchanged. SE goes to scan_en. SI is chained
-# provisionally per clock net in name order and closed into a ring, so no tie cells are
-# needed; the stitching by location rewires every SI after placement.
+# DFFHQN and SDFH both drive QN = !D while SE is low, so the swap keeps the function.
+# SI is chained per clock net in name order and closed into a ring, so no tie cell is needed
+# until the stitching by location rewires every SI after placement.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
