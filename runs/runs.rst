@@ -1,0 +1,55 @@
+Runs
+====
+
+Each row is one run of the flow on the full design.
+Slack is at SS with 5% OCV, the 10% SRAM derate and 30 ps of setup uncertainty.
+Before the clock tree, clocks are ideal, so the forwarded-clock outputs show the inverter chain's latency missing (about -90 ps) and are left out of the core_clk column.
+Overflow and DRC are given once the run reaches routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS core_clk (ps)
+     - TNS core_clk (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+     - record
+   * - 1
+     - 4f264b0
+     - synthesis, ``LUT_DEPTH`` 16
+     -
+     -
+     -
+     -
+     -
+     - 99,564
+     - 20,399
+     - run01_synthesis.rst
+   * - 2
+     - 8b792af
+     - placement, ``LUT_DEPTH`` 8
+     - +15.9
+     - 0
+     - -6.4 (fab_clk)
+     -
+     -
+     - 91,811
+     - 20,887
+     - run02_placement.rst
+   * - 3
+     - e53581e
+     - placement
+     - -1.0
+     - -1.0
+     - -6.4 (fab_clk)
+     -
+     -
+     - 91,811
+     - 20,887
+     - run02_placement.rst
