@@ -1,0 +1,58 @@
+# Lanark-ATX
+
+Lanark-ATX is the eight-lane MIPI A-PHY frame-injection transmitter of a camera-emulation test chip, built in ASAP7 at a 1.0 GHz core clock.
+It takes recorded video lines from the chip's network on a 128-bit AXI4-Stream, and sends them on eight lanes as A-PHY packets with header, CRC-32 and Reed-Solomon parity, one 16-bit word per cycle per lane, each lane with a forwarded clock.
+Every lane keeps the last 2 KiB it sent and replays it when the link partner asks over its 4-bit upstream channel, which also carries tunneled I2C to a shadow copy of each emulated sensor's registers.
+The block is one flat level, `lanark_atx`, with 12 SRAM macros.
+
+![Placed design, run 3](runs/run03_place.png)
+
+The design is not signed off. The RTL and its bench pass, and the layout has reached placement; the clock tree, routing and sign-off are open (see Status).
+
+## Targets and results
+
+| target | specification | measured | run |
+|---|---|---|---|
+| lane throughput, lowest lane | 1000 words per 1000 cycles | 1000 | bench `test=workload`, commit b22d05a |
+| retransmission, request to first replayed word | 9 cycles at most | 6 | bench `test=replay`, commit b22d05a |
+| core_clk at SS, setup | 0 ps or better | -1.0 ps (placed, ideal clocks) | run 3, commit e53581e |
+| fab_clk at SS, setup | 0 ps or better | +208.2 ps (placed, ideal clocks) | run 3, commit e53581e |
+| lane window within a lane, SS and FF | 40 ps | not measured yet (needs routing) | |
+| forwarded edge after data, SS and FF | 500 ± 60 ps | not measured yet (needs routing) | |
+| core_clk skew | 80 ps | not measured yet (needs the tree) | |
+| core_clk insertion delay | 350 ps | not measured yet (needs the tree) | |
+| SLVT share of instances | 28% at most | 10.0% of 91,823 (placed) | run 2, `make check-slvt` |
+| static IR drop per rail | 3% | not run | |
+| starting utilization | 53% | 53.8% over the core less the keep-out | run 2, `make check-utilization` |
+| outline | about 1.3:1, long side south | 225 x 173 um (1.30:1) | run 3, commit e53581e |
+| size | about 50,000 instances | 91,811 placed (`LUT_DEPTH` 8) | run 2 and 3 |
+
+## Status
+
+Closed: the specification and interface documents, the design review, the Murphi models of retransmission, the reference model, the RTL of every unit at full size, the self-checking bench (every run passes, coverage and mutants pass sign-off's bars), the constraints of both modes, synthesis, floorplan, macro and pin placement, power grid and placement, and the project's own check scripts.
+
+Open: the clock trees, the forwarded-clock balance, routing, GDS, the hand-off views and a full sign-off run.
+The size is 1.8 times the requirement's estimate of 50,000 instances, although the table depth is at the smallest value accepted; run 1 gives the reason.
+A placed design at 91,811 instances takes about 37 minutes through placement on 4 threads, so CI takes about an hour rather than the 20 minutes aimed at.
+
+## Tools
+
+The project needs the machine's `signoff` command, which is its sign-off: only `SIGNOFF PASS` is signed off.
+It also uses OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with slang, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and rumur (Debian package) for `make model`.
+
+## Use
+
+The test command is `bash .ci/run`. It runs `make ci`: sign-off's function checks (lock, design, bench, mutants), the reference model's tests, the flow through placement, the floorplan check and `signoff run --early` on the placed database.
+
+| target | what it does |
+|---|---|
+| `make bench` | the bench on the RTL through sign-off |
+| `make test-model` | the reference model's tests |
+| `make model` | the Murphi models (outside CI) |
+| `make synth`, `make floorplan`, `make place` | the flow stages, under `build/flow` |
+| `make check-floorplan` | floorplan and scan targets on the placed design |
+| `make early` | `signoff run --early` on the placed database |
+| `make checks` | the project's own checks (clock tree, lane skew, SLVT share, utilization, four-state simulation, scan shift) |
+
+The documents are in `doc/`: the specification, the interface, the design review and the integration notes.
+Run records are in `runs/`.
