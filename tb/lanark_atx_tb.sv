@@ -2074,6 +2074,18 @@ module lanark_atx_tb;
       cfg_write(16'h0102 + 16'h20 * i, 0);
     wait_quiet();
     check_registers();
+
+    // one-word frames until FRAME_COUNT and the frame number pass 256
+    for (int i = 0; i < lanes; i++)
+      cfg_write(16'h0101 + 16'h20 * i, 1);
+    cfg_sync();
+    for (int i = 0; i < lanes; i++)
+      push_words(i, 300 - frame_count[i] % 16, 1);
+    wait_quiet();
+    for (int i = 0; i < lanes; i++)
+      if (frame_count[i] <= 256)
+        fail($sformatf("lane %0d started only %0d frames", i, frame_count[i]));
+    check_registers();
   endtask
 
   task automatic run_replay();
@@ -2188,6 +2200,7 @@ module lanark_atx_tb;
     up_wait_all();
     for (int i = 0; i < lanes; i++)
       wait_lane_idle(i);
+    whole_table_rounds();
 
     // a request during a replay from the oldest entry, swept across the end of the seventh replayed packet
     for (int i = 0; i < lanes; i++)
@@ -2336,6 +2349,65 @@ module lanark_atx_tb;
     check_registers();
   endtask
 
+  // the whole table of full-length packets from its oldest entry, at row offset (round + i) % 4 on lane i,
+  // set by one short packet ahead of the eight
+  bit whole_table_rounds_request = 0;
+
+  task automatic whole_table_rounds();
+    whole_table_rounds_request = 1;
+    wait (whole_table_rounds_request == 0);
+  endtask
+
+  initial forever begin
+    wait (whole_table_rounds_request == 1);
+    whole_table_rounds_body();
+    whole_table_rounds_request = 0;
+  end
+
+  task automatic whole_table_rounds_body();
+    int start_count [8];
+    int lead [8];
+    bit [3:0] seen [8];
+    for (int i = 0; i < lanes; i++)
+      seen[i] = 0;
+    for (int round = 0; round < bound[4]; round++) begin
+      for (int i = 0; i < lanes; i++) begin
+        lead[i] = 7;
+        while ((committed[i] + lead[i] + 6) % 4 != (round + i) % 4)
+          lead[i]++;
+        lane_setup(i, lead[i], 0, 8'h31, 1, 1);
+      end
+      cfg_sync();
+      for (int i = 0; i < lanes; i++)
+        push_words(i, lead[i], 1);
+      for (int i = 0; i < lanes; i++)
+        wait_lane_idle(i);
+      for (int i = 0; i < lanes; i++)
+        lane_setup(i, 112, 0, 8'h32, 1, 1);
+      cfg_sync();
+      for (int i = 0; i < lanes; i++)
+        push_words(i, 112 * lut_depth, 1);
+      for (int i = 0; i < lanes; i++)
+        wait_lane_idle(i);
+      for (int i = 0; i < lanes; i++) begin
+        int entry;
+        entry = history[i].size() - lut_depth;
+        seen[i] |= 1 << (history[i][entry].first % 4);
+        start_count[i] = replayed_packets[i];
+        send_frame(i, 4'h1, history[i][entry].seq, $urandom, 0, 0);
+      end
+      up_wait_all();
+      for (int i = 0; i < lanes; i++)
+        wait_lane_idle(i);
+      for (int i = 0; i < lanes; i++)
+        if (replayed_packets[i] - start_count[i] != lut_depth)
+          fail($sformatf("lane %0d replayed %0d packets from its oldest entry, the table holds %0d", i, replayed_packets[i] - start_count[i], lut_depth));
+    end
+    for (int i = 0; i < lanes; i++)
+      if (seen[i] != 4'hf)
+        fail($sformatf("lane %0d whole-table replays started only at row offsets %b", i, seen[i]));
+  endtask
+
   task automatic run_config();
     bit [31:0] value;
     int frame;
@@ -2439,6 +2511,72 @@ module lanark_atx_tb;
     mready_mode = 0;
     wait_quiet();
     check_registers();
+    frame_lines_steps();
+    wait_quiet();
+    check_registers();
+  endtask
+
+  // FRAME_LINES changed between frames of several lines on every lane at once, in the host order,
+  // with the active copies read back before the next frame can start
+  bit frame_lines_steps_request = 0;
+
+  task automatic frame_lines_steps();
+    frame_lines_steps_request = 1;
+    wait (frame_lines_steps_request == 0);
+  endtask
+
+  initial forever begin
+    wait (frame_lines_steps_request == 1);
+    frame_lines_steps_body();
+    frame_lines_steps_request = 0;
+  end
+
+  int mid_frame_reads = 0;
+  int schedule [5] = '{3, 2, 4, 0, 5};
+  int lanes_done = 0;
+
+  task automatic frame_lines_steps_body();
+    lanes_done = 0;
+    blank_limit[7] = 0;
+    for (int i = 0; i < lanes; i++)
+      lane_setup(i, 8 + i, 200, 8'h50 + i, schedule[0], 1);
+    cfg_sync();
+    for (int i = 0; i < lanes; i++) begin
+      push_words(i, (8 + i) * schedule[0], 1);
+      frames_queued[i] = frame_count[i] + 1;
+    end
+    for (int i = 0; i < lanes; i++) begin
+      fork
+        automatic int lane = i;
+        begin
+          bit [31:0] value;
+          int tag;
+          int guard;
+          bit [15:0] base;
+          base = 16'h0100 + 16'h20 * lane;
+          for (int step = 1; step < 5; step++) begin
+            guard = 0;
+            do begin
+              cfg_read_capture(base + 16, value);
+              guard++;
+            end while (value < frames_queued[lane] && guard < 2000);
+            if (value != frames_queued[lane])
+              fail($sformatf("lane %0d FRAME_COUNT %0d while waiting for %0d", lane, value, frames_queued[lane]));
+            cfg_write(base + 4, schedule[step]);
+            void'(cfg_read_expect(base + 9, 8 + lane));
+            tag = cfg_read_expect(base + 12, schedule[step - 1]);
+            wait_read(tag, value);
+            if (line_number[lane] != 0 || rx[lane].size() > 0)
+              mid_frame_reads++;
+            push_words(lane, (8 + lane) * (schedule[step] == 0 ? 1 : schedule[step]), 1);
+            frames_queued[lane]++;
+          end
+          lanes_done++;
+        end
+      join_none
+    end
+    wait (lanes_done == lanes);
+    $display("config: %0d of %0d active copies read while a frame was being sent", mid_frame_reads, 4 * lanes);
   endtask
 
   task automatic run_errors();
@@ -2498,6 +2636,24 @@ module lanark_atx_tb;
       end
       pending[i].push_back(b);
     end
+    // six odd beats in a row reach every gearbox slot, each with a nonzero byte above its last
+    for (int i = 0; i < lanes; i++)
+      for (int n = 0; n < bound[6]; n++) begin
+        int bytes;
+        bytes = 2 * ((3 * n + i) % 8) + 1;
+        b.data = {$urandom, $urandom, $urandom, $urandom};
+        b.keep = (16'h1 << bytes) - 16'h1;
+        b.dest = i;
+        b.last = n == 5;
+        b.tag = 0;
+        b.force_offer = 0;
+        for (int k = 0; 2 * k < bytes; k++) begin
+          b.data[16 * k +: 16] = payload_word(i, lane_words_pushed[i]);
+          lane_words_pushed[i]++;
+        end
+        b.data[8 * bytes +: 8] = 8'h80 | 8'($urandom);
+        pending[i].push_back(b);
+      end
     wait_core(800);
     for (int i = 0; i < lanes; i++)
       push_words(i, 40 - (((stream_appended[i] + pending_words(i)) % 40)), 1);
@@ -2639,6 +2795,34 @@ module lanark_atx_tb;
       void'(cfg_read(16'h1000 + 16'h40 * n + 40 + n));
     end
     up_wait_all();
+    wait_quiet();
+    check_registers();
+
+    // five passes through the four upstream queue entries, every visible nibble nonzero and
+    // different from the message four earlier: writes, missing requests, then reads and GPIO
+    for (int i = 0; i < lanes; i++) begin
+      for (int n = 0; n < bound[20]; n++) begin
+        bit [7:0] argument;
+        bit [31:0] data;
+        argument[3:0] = 4'(1 + (n + i) % 15);
+        argument[7:4] = n < 12 ? 4'(1 + n % 3) : 4'(9 + n % 4);
+        for (int k = 0; k < bound[8]; k++)
+          data[4 * k +: 4] = 4'(1 + (5 * n + 3 * k + i) % 15);
+        if (n < 12)
+          send_frame(i, 4'h2, argument, data, 0, 0);
+        else if (n < 16)
+          send_frame(i, 4'h1, argument, data, 0, 0);
+        else if (n % 2 == 0)
+          send_frame(i, 4'h3, {2'b11, 2'(1 + (n - 16) % 3), 4'(1 + (n - 16 + i) % 15)}, data, 0, 0);
+        else
+          send_frame(i, 4'h4, argument, data, 0, 0);
+      end
+    end
+    up_wait_all();
+    wait_quiet();
+    for (int i = 0; i < lanes; i++)
+      for (int n = 0; n < bound[12]; n++)
+        void'(cfg_read(16'h1000 + 16'h40 * i + 16 * (1 + n % 3) + (1 + (n + i) % 15)));
     wait_quiet();
     check_registers();
   endtask
@@ -2797,16 +2981,16 @@ module lanark_atx_tb;
     // the driver's hold after release is lifted so that the frame starts at once, three up_clk
     // edges into the reset, and its 16 nibbles end five edges before the release
     fork
-      apply_resets(0, 0, 8'h0f, 8, 8, 24);
+      apply_resets(0, 0, 8'hff, 8, 8, 24);
       begin
-        int start [4];
-        bit [3:0] left;
-        for (int i = 0; i < bound[4]; i++)
+        int start [8];
+        bit [7:0] left;
+        for (int i = 0; i < lanes; i++)
           start[i] = up_edges[i];
-        left = 4'hf;
+        left = 8'hff;
         while (left != 0) begin
           @(negedge core_clk);
-          for (int i = 0; i < bound[4]; i++)
+          for (int i = 0; i < lanes; i++)
             if (left[i] && up_edges[i] >= start[i] + 3) begin
               left[i] = 0;
               up_reset_release[i] = 0;
