@@ -32,7 +32,7 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/3_place.odb
 
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 	python3 -m pytest -q tests
 	$(MAKE) place check-floorplan
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/3_place.odb
