@@ -3,6 +3,7 @@
   "files": [
     "rtl/bit_sync.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_stage.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/window_ram.sv",

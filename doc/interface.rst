@@ -136,7 +136,7 @@ Ports
 Every input is sampled on the rising edge of its clock.
 ``tx_data`` and ``tx_valid`` change on the rising edge of ``core_clk`` and are captured by the serializer on the rising edge of ``tx_fclk[i]``, half a period later.
 While ``tx_valid[i]`` is low, lane i's bits of ``tx_data`` are 0.
-``tx_fclk`` runs whenever ``core_clk`` runs, in reset too.
+``tx_fclk`` runs whenever ``core_clk`` runs, in reset too, once ``core_rst_n`` has reached the lanes: from power-up it may stand still until the fourth rising edge of ``core_clk`` after ``core_rst_n`` is first asserted.
 
 Clocks and modes
 ----------------

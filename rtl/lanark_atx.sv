@@ -41,6 +41,27 @@ module lanark_atx #(
 
     // synchronized resets, named by reset and domain
     logic       core_rst_core_n;
+    logic       rst_fifo_n;
+    logic       rst_dispatch_n;
+    logic       rst_cfg_n;
+    logic       rst_readback_n;
+    logic       rst_shadow_n;
+    logic       rst_up_0_n;
+    logic       rst_up_1_n;
+    logic       rst_up_2_n;
+    logic       rst_up_3_n;
+    logic       rst_up_4_n;
+    logic       rst_up_5_n;
+    logic       rst_up_6_n;
+    logic       rst_up_7_n;
+    logic       rst_lane_0_n;
+    logic       rst_lane_1_n;
+    logic       rst_lane_2_n;
+    logic       rst_lane_3_n;
+    logic       rst_lane_4_n;
+    logic       rst_lane_5_n;
+    logic       rst_lane_6_n;
+    logic       rst_lane_7_n;
     logic       core_rst_fab_n;
     logic       fab_rst_fab_n;
     logic       fab_rst_core_n;
@@ -215,6 +236,155 @@ module lanark_atx #(
         .rst_n      (core_rst_core_n)
     );
 
+    // core reset fanout
+    // one registered copy per unit, so each unit's reset tree is local to it
+    reset_stage u_rst_fifo (
+        .clk      (core_clock),
+        .rst_n_in (core_rst_core_n),
+        .test_mode(test_mode),
+        .rst_n    (rst_fifo_n)
+    );
+
+    reset_stage u_rst_dispatch (
+        .clk      (core_clock),
+        .rst_n_in (core_rst_core_n),
+        .test_mode(test_mode),
+        .rst_n    (rst_dispatch_n)
+    );
+
+    reset_stage u_rst_cfg (
+        .clk      (core_clock),
+        .rst_n_in (core_rst_core_n),
+        .test_mode(test_mode),
+        .rst_n    (rst_cfg_n)
+    );
+
+    reset_stage u_rst_readback (
+        .clk      (core_clock),
+        .rst_n_in (core_rst_core_n),
+        .test_mode(test_mode),
+        .rst_n    (rst_readback_n)
+    );
+
+    reset_stage u_rst_shadow (
+        .clk      (core_clock),
+        .rst_n_in (core_rst_core_n),
+        .test_mode(test_mode),
+        .rst_n    (rst_shadow_n)
+    );
+
+    reset_stage u_rst_up_0 (
+        .clk      (core_clock),
+        .rst_n_in (core_rst_core_n),
+        .test_mode(test_mode),
+        .rst_n    (rst_up_0_n)
+    );
+
+    reset_stage u_rst_up_1 (
+        .clk      (core_clock),
+        .rst_n_in (core_rst_core_n),
+        .test_mode(test_mode),
+        .rst_n    (rst_up_1_n)
+    );
+
+    reset_stage u_rst_up_2 (
+        .clk      (core_clock),
+        .rst_n_in (core_rst_core_n),
+        .test_mode(test_mode),
+        .rst_n    (rst_up_2_n)
+    );
+
+    reset_stage u_rst_up_3 (
+        .clk      (core_clock),
+        .rst_n_in (core_rst_core_n),
+        .test_mode(test_mode),
+        .rst_n    (rst_up_3_n)
+    );
+
+    reset_stage u_rst_up_4 (
+        .clk      (core_clock),
+        .rst_n_in (core_rst_core_n),
+        .test_mode(test_mode),
+        .rst_n    (rst_up_4_n)
+    );
+
+    reset_stage u_rst_up_5 (
+        .clk      (core_clock),
+        .rst_n_in (core_rst_core_n),
+        .test_mode(test_mode),
+        .rst_n    (rst_up_5_n)
+    );
+
+    reset_stage u_rst_up_6 (
+        .clk      (core_clock),
+        .rst_n_in (core_rst_core_n),
+        .test_mode(test_mode),
+        .rst_n    (rst_up_6_n)
+    );
+
+    reset_stage u_rst_up_7 (
+        .clk      (core_clock),
+        .rst_n_in (core_rst_core_n),
+        .test_mode(test_mode),
+        .rst_n    (rst_up_7_n)
+    );
+
+    reset_stage u_rst_lane_0 (
+        .clk      (core_clock),
+        .rst_n_in (core_rst_core_n),
+        .test_mode(test_mode),
+        .rst_n    (rst_lane_0_n)
+    );
+
+    reset_stage u_rst_lane_1 (
+        .clk      (core_clock),
+        .rst_n_in (core_rst_core_n),
+        .test_mode(test_mode),
+        .rst_n    (rst_lane_1_n)
+    );
+
+    reset_stage u_rst_lane_2 (
+        .clk      (core_clock),
+        .rst_n_in (core_rst_core_n),
+        .test_mode(test_mode),
+        .rst_n    (rst_lane_2_n)
+    );
+
+    reset_stage u_rst_lane_3 (
+        .clk      (core_clock),
+        .rst_n_in (core_rst_core_n),
+        .test_mode(test_mode),
+        .rst_n    (rst_lane_3_n)
+    );
+
+    reset_stage u_rst_lane_4 (
+        .clk      (core_clock),
+        .rst_n_in (core_rst_core_n),
+        .test_mode(test_mode),
+        .rst_n    (rst_lane_4_n)
+    );
+
+    reset_stage u_rst_lane_5 (
+        .clk      (core_clock),
+        .rst_n_in (core_rst_core_n),
+        .test_mode(test_mode),
+        .rst_n    (rst_lane_5_n)
+    );
+
+    reset_stage u_rst_lane_6 (
+        .clk      (core_clock),
+        .rst_n_in (core_rst_core_n),
+        .test_mode(test_mode),
+        .rst_n    (rst_lane_6_n)
+    );
+
+    reset_stage u_rst_lane_7 (
+        .clk      (core_clock),
+        .rst_n_in (core_rst_core_n),
+        .test_mode(test_mode),
+        .rst_n    (rst_lane_7_n)
+    );
+
     reset_sync u_core_rst_fab_sync (
         .clk        (fab_clock),
         .rst_n_async(core_rst_n),
@@ -383,7 +553,7 @@ module lanark_atx #(
         .free_cfg      (ingest_free_cfg),
         .clearing      (ingest_clearing),
         .rclk          (core_clock),
-        .rrst_n        (core_rst_core_n),
+        .rrst_n        (rst_fifo_n),
         .fab_rst_seen_n(fab_rst_core_n),
         .test_mode     (test_mode),
         .scan_en       (scan_en),
@@ -398,7 +568,7 @@ module lanark_atx #(
 
     ingest_dispatch u_ingest_dispatch (
         .clk          (core_clock),
-        .rst_n        (core_rst_core_n),
+        .rst_n        (rst_dispatch_n),
         .test_mode    (test_mode),
         .scan_en      (scan_en),
         .lane_nonempty(lane_nonempty),
@@ -423,7 +593,7 @@ module lanark_atx #(
         .LUT_DEPTH(LUT_DEPTH)
     ) u_cfg_ctrl (
         .clk              (core_clock),
-        .rst_n            (core_rst_core_n),
+        .rst_n            (rst_cfg_n),
         .test_mode        (test_mode),
         .scan_en          (scan_en),
         .cmd_valid        (cmd_valid),
@@ -469,7 +639,7 @@ module lanark_atx #(
 
     readback_tx u_readback_tx (
         .clk            (core_clock),
-        .rst_n          (core_rst_core_n),
+        .rst_n          (rst_readback_n),
         .test_mode      (test_mode),
         .scan_en        (scan_en),
         .push           (readback_push),
@@ -488,7 +658,7 @@ module lanark_atx #(
     // shadow registers
     shadow_engine u_shadow (
         .clk          (core_clock),
-        .rst_n        (core_rst_core_n),
+        .rst_n        (rst_shadow_n),
         .scan_en      (scan_en),
         .tun_valid    (tun_valid),
         .tun_write    (tun_write),
@@ -535,7 +705,7 @@ module lanark_atx #(
         .up_data       (up_data[3:0]),
         .up_valid      (up_valid[0]),
         .clk           (core_clock),
-        .rst_n         (core_rst_core_n),
+        .rst_n         (rst_up_0_n),
         .up_rst_seen_n (up_rst_core_n[0]),
         .test_mode     (test_mode),
         .scan_en       (scan_en),
@@ -555,7 +725,7 @@ module lanark_atx #(
         .up_data       (up_data[7:4]),
         .up_valid      (up_valid[1]),
         .clk           (core_clock),
-        .rst_n         (core_rst_core_n),
+        .rst_n         (rst_up_1_n),
         .up_rst_seen_n (up_rst_core_n[1]),
         .test_mode     (test_mode),
         .scan_en       (scan_en),
@@ -575,7 +745,7 @@ module lanark_atx #(
         .up_data       (up_data[11:8]),
         .up_valid      (up_valid[2]),
         .clk           (core_clock),
-        .rst_n         (core_rst_core_n),
+        .rst_n         (rst_up_2_n),
         .up_rst_seen_n (up_rst_core_n[2]),
         .test_mode     (test_mode),
         .scan_en       (scan_en),
@@ -595,7 +765,7 @@ module lanark_atx #(
         .up_data       (up_data[15:12]),
         .up_valid      (up_valid[3]),
         .clk           (core_clock),
-        .rst_n         (core_rst_core_n),
+        .rst_n         (rst_up_3_n),
         .up_rst_seen_n (up_rst_core_n[3]),
         .test_mode     (test_mode),
         .scan_en       (scan_en),
@@ -615,7 +785,7 @@ module lanark_atx #(
         .up_data       (up_data[19:16]),
         .up_valid      (up_valid[4]),
         .clk           (core_clock),
-        .rst_n         (core_rst_core_n),
+        .rst_n         (rst_up_4_n),
         .up_rst_seen_n (up_rst_core_n[4]),
         .test_mode     (test_mode),
         .scan_en       (scan_en),
@@ -635,7 +805,7 @@ module lanark_atx #(
         .up_data       (up_data[23:20]),
         .up_valid      (up_valid[5]),
         .clk           (core_clock),
-        .rst_n         (core_rst_core_n),
+        .rst_n         (rst_up_5_n),
         .up_rst_seen_n (up_rst_core_n[5]),
         .test_mode     (test_mode),
         .scan_en       (scan_en),
@@ -655,7 +825,7 @@ module lanark_atx #(
         .up_data       (up_data[27:24]),
         .up_valid      (up_valid[6]),
         .clk           (core_clock),
-        .rst_n         (core_rst_core_n),
+        .rst_n         (rst_up_6_n),
         .up_rst_seen_n (up_rst_core_n[6]),
         .test_mode     (test_mode),
         .scan_en       (scan_en),
@@ -675,7 +845,7 @@ module lanark_atx #(
         .up_data       (up_data[31:28]),
         .up_valid      (up_valid[7]),
         .clk           (core_clock),
-        .rst_n         (core_rst_core_n),
+        .rst_n         (rst_up_7_n),
         .up_rst_seen_n (up_rst_core_n[7]),
         .test_mode     (test_mode),
         .scan_en       (scan_en),
@@ -693,7 +863,7 @@ module lanark_atx #(
         .LUT_DEPTH(LUT_DEPTH)
     ) u_lane_0 (
         .clk            (core_clock),
-        .rst_n          (core_rst_core_n),
+        .rst_n          (rst_lane_0_n),
         .test_mode      (test_mode),
         .scan_en        (scan_en),
         .lane_id        (3'd0),
@@ -734,7 +904,7 @@ module lanark_atx #(
         .LUT_DEPTH(LUT_DEPTH)
     ) u_lane_1 (
         .clk            (core_clock),
-        .rst_n          (core_rst_core_n),
+        .rst_n          (rst_lane_1_n),
         .test_mode      (test_mode),
         .scan_en        (scan_en),
         .lane_id        (3'd1),
@@ -775,7 +945,7 @@ module lanark_atx #(
         .LUT_DEPTH(LUT_DEPTH)
     ) u_lane_2 (
         .clk            (core_clock),
-        .rst_n          (core_rst_core_n),
+        .rst_n          (rst_lane_2_n),
         .test_mode      (test_mode),
         .scan_en        (scan_en),
         .lane_id        (3'd2),
@@ -816,7 +986,7 @@ module lanark_atx #(
         .LUT_DEPTH(LUT_DEPTH)
     ) u_lane_3 (
         .clk            (core_clock),
-        .rst_n          (core_rst_core_n),
+        .rst_n          (rst_lane_3_n),
         .test_mode      (test_mode),
         .scan_en        (scan_en),
         .lane_id        (3'd3),
@@ -857,7 +1027,7 @@ module lanark_atx #(
         .LUT_DEPTH(LUT_DEPTH)
     ) u_lane_4 (
         .clk            (core_clock),
-        .rst_n          (core_rst_core_n),
+        .rst_n          (rst_lane_4_n),
         .test_mode      (test_mode),
         .scan_en        (scan_en),
         .lane_id        (3'd4),
@@ -898,7 +1068,7 @@ module lanark_atx #(
         .LUT_DEPTH(LUT_DEPTH)
     ) u_lane_5 (
         .clk            (core_clock),
-        .rst_n          (core_rst_core_n),
+        .rst_n          (rst_lane_5_n),
         .test_mode      (test_mode),
         .scan_en        (scan_en),
         .lane_id        (3'd5),
@@ -939,7 +1109,7 @@ module lanark_atx #(
         .LUT_DEPTH(LUT_DEPTH)
     ) u_lane_6 (
         .clk            (core_clock),
-        .rst_n          (core_rst_core_n),
+        .rst_n          (rst_lane_6_n),
         .test_mode      (test_mode),
         .scan_en        (scan_en),
         .lane_id        (3'd6),
@@ -980,7 +1150,7 @@ module lanark_atx #(
         .LUT_DEPTH(LUT_DEPTH)
     ) u_lane_7 (
         .clk            (core_clock),
-        .rst_n          (core_rst_core_n),
+        .rst_n          (rst_lane_7_n),
         .test_mode      (test_mode),
         .scan_en        (scan_en),
         .lane_id        (3'd7),

@@ -53,3 +53,25 @@ Overflow and DRC are given once the run reaches routing.
      - 91,811
      - 20,887
      - run02_placement.rst
+   * - 4
+     - 4c1e07e
+     - placement, from a clean checkout by ``.ci/run``
+     - -163.1
+     - -6,265
+     - -6.4 (fab_clk)
+     -
+     -
+     - 91,865
+     - 20,928
+     - run04_reset_fanout.rst
+   * - 5
+     - 4c1e07e
+     - placement, repeated in the working tree
+     - -163.1
+     - -6,265
+     - -6.4 (fab_clk)
+     -
+     -
+     - 91,865
+     - 20,928
+     - run04_reset_fanout.rst

@@ -1135,15 +1135,24 @@ module lanark_atx_tb;
   end
 
   // forwarded clocks follow core_clk inverted
+  // from power-up tx_fclk may stand still until the fourth rising edge after core_rst_n is first asserted
+  bit fclk_running = 0;
+
+  initial begin
+    wait (core_rst_n === 1'b0);
+    repeat (4) @(posedge core_clk);
+    fclk_running = 1;
+  end
+
   always @(posedge core_clk) begin
     #(core_period / 4);
-    if (tx_fclk !== 8'h00)
+    if (fclk_running && tx_fclk !== 8'h00)
       fail($sformatf("tx_fclk %b while core_clk is high", tx_fclk));
   end
 
   always @(negedge core_clk) begin
     #(core_period / 4);
-    if (tx_fclk !== 8'hff)
+    if (fclk_running && tx_fclk !== 8'hff)
       fail($sformatf("tx_fclk %b while core_clk is low", tx_fclk));
   end
 

@@ -48,3 +48,9 @@ endmodule
 module AO22x2_ASAP7_75t_L (input A1, input A2, input B1, input B2, output Y);
     assign Y = (A1 & A2) | (B1 & B2);
 endmodule
+
+module DFFHQNx1_ASAP7_75t_L (input CLK, input D, output reg QN);
+    always @(posedge CLK) begin
+        QN <= ~D;
+    end
+endmodule
