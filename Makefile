@@ -8,6 +8,7 @@ THREADS ?= 4
 export TMPDIR := /tmp
 
 -include flow/flow.mk
+-include flow/backend.mk
 -include model/murphi/model.mk
 -include scripts/checks.mk
 
@@ -20,7 +21,8 @@ help:
 	@echo "make place        synthesis, floorplan and placement under build/flow"
 	@echo "make early        signoff --early on the placed database"
 	@echo "make ci           what CI runs"
-	@echo "make signoff      everything from a clean checkout to GDS, then sign-off"
+	@echo "make views        clock trees, routing, GDS, ECO and hand-off views under build/flow and build/views"
+	@echo "make signoff      everything from a clean checkout to GDS, then sign-off and the own checks"
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
@@ -36,3 +38,7 @@ ci:
 	python3 -m pytest -q tests
 	$(MAKE) place check-floorplan
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/3_place.odb
+
+signoff: views
+	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) checks

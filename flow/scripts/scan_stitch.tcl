@@ -1,0 +1,210 @@
+set block [ord::get_db_block]
+set scan_enable [[$block findBTerm scan_en] getNet]
+
+# clock root of a net: follow buffers, inverters and clock gates back to a root clock mux
+proc clock_root {net} {
+  global clock_roots
+  set start $net
+  set seen {}
+  while {$net ne "NULL"} {
+    set name [$net getName]
+    if {[info exists clock_roots($name)]} { break }
+    lappend seen $name
+    set driver [net_driver $net]
+    if {$driver eq ""} { set clock_roots($name) ""; break }
+    set inst [$driver getInst]
+    if {[regexp {^(u_core_clk_mux|u_fab_clk_mux|u_up_clk_mux_\d)\.} [$inst getName] -> root]} {
+      set clock_roots($name) $root
+      break
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      set clock_roots($name) ""
+      break
+    }
+  }
+  set root [expr {$net eq "NULL" ? "" : $clock_roots([$net getName])}]
+  foreach name $seen { set clock_roots($name) $root }
+  return $root
+}
+
+# Chains 0 to 7 hold lane i's core_clk registers (u_lane_i and the core side of u_up_rx_i),
+# 8 to 15 the up_clk registers of u_up_rx_i, 16 the fab_clk registers and 17 the shared core_clk registers.
+set members [dict create]
+set unassigned {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set name [$inst getName]
+  set root [clock_root [[$inst findITerm CLK] getNet]]
+  if {[regexp {^u_up_clk_mux_(\d)$} $root -> lane]} {
+    set chain [expr {8 + $lane}]
+  } elseif {$root eq "u_fab_clk_mux"} {
+    set chain 16
+  } elseif {$root eq "u_core_clk_mux"} {
+    if {[regexp {^u_(lane|up_rx)_(\d)\.} $name -> unit lane]} {
+      set chain $lane
+    } else {
+      set chain 17
+    }
+  } else {
+    lappend unassigned $name
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend members $chain [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+if {[llength $unassigned]} {
+  error "scan stitch: [llength $unassigned] flops reach no root clock mux, first [lindex $unassigned 0]"
+}
+
+# serpentine order in horizontal bands, starting at the band nearest the chain's scan input
+proc serpentine {flops start_y} {
+  set xs [lmap flop $flops { lindex $flop 1 }]
+  set ys [lmap flop $flops { lindex $flop 2 }]
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  set area [expr {max(1.0, double($x1 - $x0)) * max(1.0, double($y1 - $y0))}]
+  set band [expr {max(540, round(1.5 * sqrt($area / [llength $flops])))}]
+  set from_top [expr {abs($start_y - $y1) < abs($start_y - $y0)}]
+  set bands [dict create]
+  foreach flop $flops {
+    set offset [expr {$from_top ? $y1 - [lindex $flop 2] : [lindex $flop 2] - $y0}]
+    dict lappend bands [expr {$offset / $band}] $flop
+  }
+  set order {}
+  set eastward 1
+  foreach index [lsort -integer [dict keys $bands]] {
+    set row [lsort -integer -index 1 [dict get $bands $index]]
+    if {!$eastward} { set row [lreverse $row] }
+    lappend order {*}$row
+    set eastward [expr {!$eastward}]
+  }
+  return $order
+}
+
+proc output_net {inst} {
+  set block [ord::get_db_block]
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+set reports $::env(FLOW_DIR)/reports
+file mkdir $reports
+set listing [open $reports/scan_chains.txt w]
+set tie_nets {}
+for {set chain 0} {$chain < 18} {incr chain} {
+  if {![dict exists $members $chain]} { error "scan stitch: chain $chain has no flops" }
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set pin_y [lindex [$scan_in getFirstPinLocation] 2]
+  set order [lmap flop [serpentine [dict get $members $chain] $pin_y] { lindex $flop 0 }]
+
+  # A chain never ends on a synchronizer's first stage, nor on a lane output register,
+  # whose output would then also carry the long wire to the scan output port.
+  set last [expr {[llength $order] - 1}]
+  while {$last >= 0 && [regexp {\.stage1(\[|\$|$)|\.u_output\.tx_} [[lindex $order $last] getName]]} { incr last -1 }
+  if {$last < 0} { error "scan stitch: chain $chain holds only synchronizer first stages" }
+  set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+
+  # scan input port to the first SI, each QN to the next SI
+  # SDFH stores !SI while SE is high (next_state of IQN), so every stage of a chain inverts.
+  set previous [$scan_in getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in_$chain"]
+    $scan_in connect $previous
+  }
+  foreach inst $order {
+    set si [$inst findITerm SI]
+    if {[$si getNet] ne "NULL"} { $si disconnect }
+    $si connect $previous
+    set se [$inst findITerm SE]
+    if {[$se getNet] ne $scan_enable} {
+      if {[$se getNet] ne "NULL"} { $se disconnect }
+      $se connect $scan_enable
+    }
+    set previous [output_net $inst]
+  }
+
+  # last QN to the scan output port, which the RTL ties low
+  set tied [$scan_out getNet]
+  if {$tied ne "NULL"} {
+    $scan_out disconnect
+    lappend tie_nets $tied
+  }
+  $scan_out connect $previous
+
+  puts $listing "chain $chain: [join [lmap inst $order { $inst getName }] { }]"
+  puts "scan stitch: chain $chain, [llength $order] flops, ends on [[lindex $order end] getName]"
+}
+close $listing
+
+# scan enable tree: one buffer for every 24 flops along the chains, then one for every 24 buffers,
+# because the port alone would drive every SE pin on one net
+proc buffer_group {loads master prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master]
+  set drivers {}
+  set index 0
+  for {set first 0} {$first < [llength $loads]} {incr first 24} {
+    set group [lrange $loads $first [expr {$first + 23}]]
+    set x 0
+    set y 0
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+    set name ${prefix}_$index
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm Y] connect $net
+    lappend drivers [$buffer findITerm A]
+    incr index
+  }
+  return $drivers
+}
+
+set enable_pins {}
+foreach chain [lsort -integer [dict keys $members]] {
+  foreach flop [serpentine [dict get $members $chain] 0] {
+    lappend enable_pins [[lindex $flop 0] findITerm SE]
+  }
+}
+set level 0
+while {[llength $enable_pins] > 24} {
+  set enable_pins [buffer_group $enable_pins BUFx4_ASAP7_75t_L scan_enable_buffer_$level]
+  incr level
+}
+foreach iterm $enable_pins {
+  $iterm disconnect
+  $iterm connect $scan_enable
+}
+
+# tie cells and output buffers left without a load
+foreach net [lsort -unique $tie_nets] {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+    set driver [lindex [$net getITerms] 0]
+    set inst [$driver getInst]
+    set input [expr {[regexp {^BUF} [[$inst getMaster] getName]] ? [[$inst findITerm A] getNet] : "NULL"}]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
