@@ -75,3 +75,14 @@ Overflow and DRC are given once the run reaches routing.
      - 91,865
      - 20,928
      - run04_reset_fanout.rst
+   * - 6
+     - 7ca7fcd (stages after placement), netlist of run 3
+     - detailed route and GDS, before the ECO
+     - -23.3
+     - -113.7
+     - -26.5 (core_clk, FF)
+     - 0
+     - 0
+     - 99,802
+     - 21,773
+     - run06_route.rst

@@ -5,9 +5,9 @@ It takes recorded video lines from the chip's network on a 128-bit AXI4-Stream, 
 Every lane keeps the last 2 KiB it sent and replays it when the link partner asks over its 4-bit upstream channel, which also carries tunneled I2C to a shadow copy of each emulated sensor's registers.
 The block is one flat level, `lanark_atx`, with 12 SRAM macros.
 
-![Placed design, run 3](runs/run03_place.png)
+![Routed design, run 6 (M2 to M7)](runs/run06_route.png)
 
-The design is not signed off. The RTL and its bench pass, and the layout has reached placement; the clock tree, routing and sign-off are open (see Status).
+The design is not signed off. The RTL and its bench pass, and the layout has reached a routed GDS with setup, hold and the core_clk tree still short of their limits; sign-off has not been run in full (see Status).
 
 ## Targets and results
 
@@ -15,17 +15,19 @@ The design is not signed off. The RTL and its bench pass, and the layout has rea
 |---|---|---|---|
 | lane throughput, lowest lane | 1000 words per 1000 cycles | 1000 | bench `test=workload`, commit b22d05a |
 | retransmission, request to first replayed word | 9 cycles at most | 6 | bench `test=replay`, commit b22d05a |
-| core_clk at SS, setup | 0 ps or better | -1.0 ps (placed, ideal clocks) | run 3, commit e53581e |
-| fab_clk at SS, setup | 0 ps or better | +208.2 ps (placed, ideal clocks) | run 3, commit e53581e |
-| lane window within a lane, SS and FF | 40 ps | not measured yet (needs routing) | |
-| forwarded edge after data, SS and FF | 500 ± 60 ps | not measured yet (needs routing) | |
-| core_clk skew | 80 ps | not measured yet (needs the tree) | |
-| core_clk insertion delay | 350 ps | not measured yet (needs the tree) | |
-| SLVT share of instances | 28% at most | 10.0% of 91,823 (placed) | run 2, `make check-slvt` |
+| core_clk at SS, setup | 0 ps or better | -23.3 ps routed and extracted (11 endpoints on the core reset net, since split per unit) | run 6 |
+| core_clk at FF, hold | 0 ps or better | -26.5 ps (34 scan-input paths) | run 6 |
+| fab_clk at SS, setup and hold | 0 ps or better | +52.0 ps and +12.4 ps | run 6 |
+| lane window within a lane, SS and FF | 40 ps | 14 ps at most | run 6, one corner a session |
+| forwarded edge after data, SS and FF | 500 ± 60 ps | 489.6 to 550.9 ps at SS, 489.8 to 518.9 ps at FF | run 6, one corner a session |
+| core_clk skew | 80 ps | 143 ps (missed) | run 6 |
+| core_clk insertion delay | 350 ps | 523 ps (missed) | run 6 |
+| SLVT share of instances | 28% at most | 9.2% | run 6 |
+| detailed-route markers | 0 | 0, no overflow | run 6 |
 | static IR drop per rail | 3% | not run | |
 | starting utilization | 53% | 53.8% over the core less the keep-out | run 2, `make check-utilization` |
 | outline | about 1.3:1, long side south | 225 x 173 um (1.30:1) | run 3, commit e53581e |
-| size | about 50,000 instances | 91,811 placed (`LUT_DEPTH` 8) | run 2 and 3 |
+| size | about 50,000 instances | 91,811 placed, 99,802 routed (`LUT_DEPTH` 8) | runs 2 and 6 |
 
 ## Status
 
