@@ -94,8 +94,13 @@ set_output_delay -clock core_clk 0 [get_ports {scan_out[*]}]
 # the chains are stitched after placement, and until then scan_in drives nothing and an exception on the scan ports would match no path
 set scan_loads [get_pins -quiet -of_objects [get_nets -quiet {scan_in[*]}] -filter "direction == input"]
 if {[llength $scan_loads]} {
-  # scan_in and scan_out carry data in shift mode only, which the shift constraints time
-  set_false_path -from [get_ports {scan_in[*]}]
-  # scan_in and scan_out carry data in shift mode only, which the shift constraints time
-  set_false_path -to [get_ports {scan_out[*]}]
+  # scan_in and scan_out carry data in shift mode only, which the shift constraints time; here they reach
+  # registers of every domain against core_clk, so they keep a one-period bound like any asynchronous pin
+  set_max_delay -ignore_clock_latency 1000 -from [get_ports {scan_in[*]}]
+  # asynchronous in functional mode, nothing to hold
+  set_false_path -hold -from [get_ports {scan_in[*]}]
+  # scan_out is held at 0 by scan_en in functional mode, so its paths need only a bound
+  set_max_delay -ignore_clock_latency 1000 -to [get_ports {scan_out[*]}]
+  # held at 0 in functional mode, nothing to hold
+  set_false_path -hold -to [get_ports {scan_out[*]}]
 }

@@ -62,3 +62,29 @@ Every lane is inside the 440 to 560 ps window at both corners, with the 17 pins 
 The report of the whole design with both corners loaded shows these ports at about -240 ps; that figure mixes the corners' latencies on the generated clocks and is not the sign-off view, which loads one corner at a time.
 
 The ECO stage's repair reached +1.3 ps of setup with hold clean, but its detailed routing stopped at DRT-1231 (no pin access on ``u_cfg_ctrl.event_count[6]/SE``, a net it had not touched), and a second try that rerouted every net within 1 um of a changed cell had not finished after 25 minutes and was stopped.
+
+Sign-off's timing and layout groups on run 6
+--------------------------------------------
+
+``signoff run --only timing,layout`` was run on run 6's final database and GDS (with the final netlist standing in for the synthesized one, since run 3's synthesis was no longer on disk), so the function, logic and deck groups were not run.
+Placement, grid, macros, parasitics, corners, sdc and exceptions passed; these failed:
+
+.. code-block:: text
+
+    FAIL  routing      fail rules/Short/M1: 7941 ... _000029_ and inst:FILLER_418_2390 at 130.500 114.068 um
+    FAIL  constrained  fail crossings/func: core_clk to up_clk_0: no bound on the paths to u_up_rx_0.crc[9]$_SDFFCE_PP1P_/SI
+    FAIL  clocks       fail slew/func/TT: 122.66 ps (at most 60), u_ingest_fifo.u_cfg_rptr.binary[0]$_SDFFE_PN0P_/CLK; 86 of 17712 pins over
+    FAIL  electrical   fail slew/func/SS: 571 pins over; worst u_ingest_fifo.u_cg_read.u_icg/SE 0.9114 ns (at most 0.32)
+                       fail port_buffers: 58 ports meet logic with no buffer or pad between: scan_in[0], ...
+    FAIL  slack        fail setup/func/SS: -0.023343 ns ... u_core_rst_sync.stage2$_DFF_P_/QN to u_cfg_ctrl.event_count[303]$_SDFFE_PN0P_/D
+                       fail hold/func/FF: -0.026521 ns ... u_lane_3.u_output.tx_data[14]$_SDFF_PN0_/QN to u_lane_3.u_replay.fifo_row[2][47]$_DFFE_PP_/SI
+                       fail hold/shift/SS: -0.23893 ns ... u_up_rx_2.write_gray[1]$_SDFFE_PP0P_/QN to u_up_rx_2.u_sync_write_gray.stage1[1]$_DFF_P_/D; 510 of 36277 endpoints
+    ERROR power, ir    the workload test=workload fails on the final netlist: MISMATCH core cycle 1: scan_out not 0 in functional mode
+
+The causes, and what was changed for the next run:
+
+- The M1 shorts are with decap cells placed as fill after routing. The finish and ECO stages now place filler cells only.
+- The functional SDC false-pathed the scan inputs, and a false path removes the bound that a crossing needs; the first flip-flop of each chain is in another domain than core_clk, against which the scan ports are timed. The scan ports now take ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``, as the other asynchronous pins do.
+- ``scan_out`` followed the last flip-flop of each chain in functional mode, where the interface document holds it at 0. The scan stitch now gates each scan output with ``scan_en`` and puts a buffer at every scan port.
+- The setup misses are on the core reset net, split per unit in commit a62f3a3.
+- Not yet addressed: hold repair in shift mode, the slew on the clock gates' test-enable nets, clock-pin slew at TT, and the other port buffers. Each stands in ``signoff/pending``.

@@ -99,7 +99,7 @@ if {[dict size $touched]} {
 # each threshold flavour has its own fill, to continue the implant of its neighbours
 set fillers {}
 foreach flavour {L R SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  foreach cell {FILLER FILLERxp5} {
     lappend fillers ${cell}_ASAP7_75t_$flavour
   }
 }

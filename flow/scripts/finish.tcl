@@ -16,9 +16,10 @@ source $scripts/stream.tcl
 
 # fill every gap in the rows
 # each threshold flavour has its own fill, to continue the implant of its neighbours
+# no decap cells: their M1 shorts and crowds the routed signal wires (run 6: 7,941 M1 shorts with fill)
 set fillers {}
 foreach flavour {L R SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  foreach cell {FILLER FILLERxp5} {
     lappend fillers ${cell}_ASAP7_75t_$flavour
   }
 }

@@ -99,6 +99,22 @@ proc output_net {inst} {
   return $net
 }
 
+# a cell beside a scan port, pins given as {pin net ...}
+proc port_cell {master name port inputs outputs} {
+  set block [ord::get_db_block]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  lassign [$port getFirstPinLocation] found x y
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - 2000)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - 2000)}]
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  foreach {pin net} [concat $inputs $outputs] {
+    [$cell findITerm $pin] connect $net
+  }
+  return $cell
+}
+
 set reports $::env(FLOW_DIR)/reports
 file mkdir $reports
 set listing [open $reports/scan_chains.txt w]
@@ -117,13 +133,15 @@ for {set chain 0} {$chain < 18} {incr chain} {
   if {$last < 0} { error "scan stitch: chain $chain holds only synchronizer first stages" }
   set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
-  # scan input port to the first SI, each QN to the next SI
+  # scan input port to the first SI through a port buffer, each QN to the next SI
   # SDFH stores !SI while SE is high (next_state of IQN), so every stage of a chain inverts.
-  set previous [$scan_in getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block "scan_in_$chain"]
-    $scan_in connect $previous
+  set port_net [$scan_in getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in_$chain"]
+    $scan_in connect $port_net
   }
+  set previous [odb::dbNet_create $block "scan_in_${chain}_buffered"]
+  port_cell BUFx2_ASAP7_75t_R scan_in_buffer_$chain $scan_in [list A $port_net] [list Y $previous]
   foreach inst $order {
     set si [$inst findITerm SI]
     if {[$si getNet] ne "NULL"} { $si disconnect }
@@ -136,13 +154,18 @@ for {set chain 0} {$chain < 18} {incr chain} {
     set previous [output_net $inst]
   }
 
-  # last QN to the scan output port, which the RTL ties low
+  # last QN to the scan output port, which the RTL ties low: gated by scan_en, so that the port
+  # stays 0 in functional mode as the interface states, then a port buffer
   set tied [$scan_out getNet]
   if {$tied ne "NULL"} {
     $scan_out disconnect
     lappend tie_nets $tied
   }
-  $scan_out connect $previous
+  set gated [odb::dbNet_create $block "scan_out_${chain}_gated"]
+  port_cell AND2x2_ASAP7_75t_R scan_out_gate_$chain $scan_out [list A $previous B $scan_enable] [list Y $gated]
+  set port_net [odb::dbNet_create $block "scan_out_${chain}_port"]
+  port_cell BUFx2_ASAP7_75t_R scan_out_buffer_$chain $scan_out [list A $gated] [list Y $port_net]
+  $scan_out connect $port_net
 
   puts $listing "chain $chain: [join [lmap inst $order { $inst getName }] { }]"
   puts "scan stitch: chain $chain, [llength $order] flops, ends on [[lindex $order end] getName]"
