@@ -31,11 +31,19 @@ The design is not signed off. The RTL and its bench pass, and the layout has rea
 
 ## Status
 
-Closed: the specification and interface documents, the design review, the Murphi models of retransmission, the reference model, the RTL of every unit at full size, the self-checking bench (every run passes, coverage and mutants pass sign-off's bars), the constraints of both modes, synthesis, floorplan, macro and pin placement, power grid and placement, and the project's own check scripts.
+Closed: the specification and interface documents, the design review, the Murphi models of retransmission, the reference model, the RTL of every unit at full size, the self-checking bench (every run passes; coverage 100% of lines and branches; 28 of 30 and 18 of 20 mutants caught (commit a62f3a3)), the constraints of both modes, synthesis, floorplan, macro and pin placement, power grid, placement (core_clk +18.5 ps at SS with ideal clocks, run 7), the stages through routing and GDS, and the project's own check scripts.
 
-Open: the clock trees, the forwarded-clock balance, routing, GDS, the hand-off views and a full sign-off run.
+Open, each with its figure in `signoff/pending`:
+
+- The core_clk tree misses its insertion delay (523 ps against 350) and skew (143 ps against 80) in run 6; the hand-built trunk of the clock plan is not built yet.
+- Routed timing: setup on the core reset net (fixed in the RTL since, not yet routed), hold on scan inputs, and hold in shift mode, which the flow does not repair yet.
+- Slew on the clock gates' test-enable nets and on 86 clock pins at TT, and port buffers on 22 non-scan ports.
+- The ECO stage did not finish on run 6, so the hand-off views come from the database before it.
+- A full sign-off run has not been made: the timing and layout groups ran on run 6; gate-level simulation, equivalence, crossings, DRC, LVS and IR drop did not.
+
 The size is 1.8 times the requirement's estimate of 50,000 instances, although the table depth is at the smallest value accepted; run 1 gives the reason.
-A placed design at 91,811 instances takes about 37 minutes through placement on 4 threads, so CI takes about an hour rather than the 20 minutes aimed at.
+Four mutants survive the bench: a clock gate's test enable and the test-mode term of a reset copy, seen only in test mode, and a replay row limit that a table of 8 entries cannot reach; the first stage of one upstream reset synchronizer changes only the port's opening time, which the interface bounds from above.
+A placed design at 91,800 instances takes about 33 minutes through placement on 4 threads, so CI takes about 45 minutes rather than the 20 aimed at.
 
 ## Tools
 
