@@ -45,6 +45,11 @@ The size is 1.8 times the requirement's estimate of 50,000 instances, although t
 Four mutants survive the bench: a clock gate's test enable and the test-mode term of a reset copy, seen only in test mode, and a replay row limit that a table of 8 entries cannot reach; the first stage of one upstream reset synchronizer changes only the port's opening time, which the interface bounds from above.
 A placed design at 91,800 instances takes about 33 minutes through placement on 4 threads, so CI takes about 45 minutes rather than the 20 aimed at.
 
+## RTL freeze
+
+The RTL is frozen at commit a62f3a3.
+Since then, an RTL change needs a reason from a report, a review finding or a failing test, and its commit names it.
+
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off: only `SIGNOFF PASS` is signed off.
