@@ -57,5 +57,5 @@ The forwarded-clock outputs miss by the latency of the ``tx_fclk`` inverter and 
 These clear once the tree is built and the branch is balanced to land the edge 511 ps after the data.
 The fab_clk hold miss is also an ideal-clock figure, repaired after the tree.
 
-Placement: ``runs/run03_place.png``.
+Placement: ``run03_place.png``.
 The window SRAMs stand in one row above the south band, the register files at the north edge and the shadow SRAMs at the west and east edges, as the floorplan plans.

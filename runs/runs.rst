@@ -86,3 +86,25 @@ Overflow and DRC are given once the run reaches routing.
      - 99,802
      - 21,773
      - run06_route.rst
+   * - 7
+     - a62f3a3 (RTL), 3452c7a (stages)
+     - placement
+     - +18.5
+     - 0
+     - -6.6 (fab_clk)
+     -
+     -
+     - 91,843
+     - 
+     - run07_route.rst
+   * - 7
+     - a62f3a3 (RTL), 3452c7a (stages)
+     - detailed route and GDS, before the ECO
+     - -29.0
+     - -43.2
+     - -2.1 (core_clk, FF)
+     - 0
+     - 0
+     - 101,160
+     - 21,902
+     - run07_route.rst

@@ -1,5 +1,8 @@
 source [file join [file dirname [info script]] timing_session.tcl]
 
+# build the timing graph first: an arrival query on a pin before it crashes OpenROAD (signal 11 in pinVertices)
+report_checks -path_delay max -format end > /dev/null
+
 # per lane: data and valid pins, then the forwarded clock's rising edge
 set out [open $::env(CHECK_OUT) w]
 puts $out "# parasitics: $parasitics"

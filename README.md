@@ -5,7 +5,7 @@ It takes recorded video lines from the chip's network on a 128-bit AXI4-Stream, 
 Every lane keeps the last 2 KiB it sent and replays it when the link partner asks over its 4-bit upstream channel, which also carries tunneled I2C to a shadow copy of each emulated sensor's registers.
 The block is one flat level, `lanark_atx`, with 12 SRAM macros.
 
-![Routed design, run 6 (M2 to M7)](runs/run06_route.png)
+![Routed design, run 7 (M2 to M7)](runs/run07_route.png)
 
 The design is not signed off. The RTL and its bench pass, and the layout has reached a routed GDS with setup, hold and the core_clk tree still short of their limits; sign-off has not been run in full (see Status).
 
@@ -15,15 +15,16 @@ The design is not signed off. The RTL and its bench pass, and the layout has rea
 |---|---|---|---|
 | lane throughput, lowest lane | 1000 words per 1000 cycles | 1000 | bench `test=workload`, commit b22d05a |
 | retransmission, request to first replayed word | 9 cycles at most | 6 | bench `test=replay`, commit b22d05a |
-| core_clk at SS, setup | 0 ps or better | -23.3 ps routed and extracted (11 endpoints on the core reset net, since split per unit) | run 6 |
-| core_clk at FF, hold | 0 ps or better | -26.5 ps (34 scan-input paths) | run 6 |
-| fab_clk at SS, setup and hold | 0 ps or better | +52.0 ps and +12.4 ps | run 6 |
-| lane window within a lane, SS and FF | 40 ps | 14 ps at most | run 6, one corner a session |
-| forwarded edge after data, SS and FF | 500 ± 60 ps | 489.6 to 550.9 ps at SS, 489.8 to 518.9 ps at FF | run 6, one corner a session |
-| core_clk skew | 80 ps | 143 ps (missed) | run 6 |
-| core_clk insertion delay | 350 ps | 523 ps (missed) | run 6 |
-| SLVT share of instances | 28% at most | 9.2% | run 6 |
-| detailed-route markers | 0 | 0, no overflow | run 6 |
+| core_clk at SS, setup | 0 ps or better | -29.0 ps routed and extracted (3 endpoints, behind a late SRAM clock) | run 7 |
+| core_clk at FF, hold | 0 ps or better | -2.1 ps (1 endpoint) | run 7 |
+| fab_clk at SS, setup and hold | 0 ps or better | +57.8 ps and +6.2 ps | run 7 |
+| lane window within a lane, SS and FF | 40 ps | 34.3 ps at most (lane 7, SS) | run 7, `make check-lanes` (runs/run07_lane_skew.rst) |
+| forwarded edge after data, SS and FF | 500 ± 60 ps | 491.9 to 528.8 ps at SS, 495.6 to 512.0 ps at FF | run 7, `make check-lanes` |
+| scan shift through every chain | 18 chains | 18 pass, 17,765 flip-flops | run 7, `make check-scan` |
+| core_clk skew | 80 ps | 197.7 ps at SS, 180.1 ps at FF (missed) | run 7, `make check-clock` |
+| core_clk insertion delay | 350 ps | 564.0 ps at SS (missed) | run 7, `make check-clock` |
+| SLVT share of instances | 28% at most | 9.4% of 101,160 | run 7, `make check-slvt` |
+| detailed-route markers | 0 | 0, no overflow | run 7 |
 | static IR drop per rail | 3% | not run | |
 | starting utilization | 53% | 53.8% over the core less the keep-out | run 2, `make check-utilization` |
 | outline | about 1.3:1, long side south | 225 x 173 um (1.30:1) | run 3, commit e53581e |
@@ -31,14 +32,14 @@ The design is not signed off. The RTL and its bench pass, and the layout has rea
 
 ## Status
 
-Closed: the specification and interface documents, the design review, the Murphi models of retransmission, the reference model, the RTL of every unit at full size, the self-checking bench (every run passes; coverage 100% of lines and branches; 28 of 30 and 18 of 20 mutants caught (commit a62f3a3)), the constraints of both modes, synthesis, floorplan, macro and pin placement, power grid, placement (core_clk +18.5 ps at SS with ideal clocks, run 7), the stages through routing and GDS, and the project's own check scripts.
+Closed: the specification and interface documents, the design review, the Murphi models of retransmission, the reference model, the RTL of every unit at full size, the self-checking bench (every run passes; coverage 100% of lines and branches; 28 of 30 and 18 of 20 mutants caught (commit a62f3a3)), the constraints of both modes, synthesis, floorplan, macro and pin placement, power grid, placement (core_clk +18.5 ps at SS with ideal clocks, run 7), the stages through routing and GDS (run 7: no detailed-route marker), and the project's own check scripts.
 
 Open, each with its figure in `signoff/pending`:
 
-- The core_clk tree misses its insertion delay (523 ps against 350) and skew (143 ps against 80) in run 6; the hand-built trunk of the clock plan is not built yet.
-- Routed timing: setup on the core reset net (fixed in the RTL since, not yet routed), hold on scan inputs, and hold in shift mode, which the flow does not repair yet.
+- The core_clk tree misses its insertion delay (564 ps against 350) and skew (198 ps against 80) in run 7, set by the ingest register file's late read clock; the hand-built trunk of the clock plan is not built yet.
+- Routed timing in run 7: setup -29.0 ps behind the late SRAM clock and hold -2.1 ps in functional mode, and hold in shift mode, which the flow does not repair yet.
 - Slew on the clock gates' test-enable nets and on 86 clock pins at TT, and port buffers on 22 non-scan ports.
-- The ECO stage did not finish on run 6, so the hand-off views come from the database before it.
+- The ECO stage did not finish on run 6 and was not run on run 7, and the hand-off views were written only from run 6.
 - A full sign-off run has not been made: the timing and layout groups ran on run 6; gate-level simulation, equivalence, crossings, DRC, LVS and IR drop did not.
 
 The size is 1.8 times the requirement's estimate of 50,000 instances, although the table depth is at the smallest value accepted; run 1 gives the reason.
