@@ -99,8 +99,4 @@ if {[llength $scan_loads]} {
   set_max_delay -ignore_clock_latency 1000 -from [get_ports {scan_in[*]}]
   # asynchronous in functional mode, nothing to hold
   set_false_path -hold -from [get_ports {scan_in[*]}]
-  # scan_out is held at 0 by scan_en in functional mode, so its paths need only a bound
-  set_max_delay -ignore_clock_latency 1000 -to [get_ports {scan_out[*]}]
-  # held at 0 in functional mode, nothing to hold
-  set_false_path -hold -to [get_ports {scan_out[*]}]
 }

@@ -96,4 +96,17 @@ Sign-off's timing and layout groups on run 7
 With the scan outputs gated, the workload now runs on the final netlist, so power and static IR drop were measured for the first time.
 The drop misses by 0.3 and 0.5 points at the ingest register files, with the block fed over its M9 straps; the power plan's bump sources (a 50 um grid of 16 um pads) are not given to sign-off yet, so this is not yet the drop that the plan budgets.
 The power and IR figures rest on typical-only SRAM views and are estimates.
-The routing, clocks, electrical, constrained, exceptions and sdc groups had not finished when this record was written.
+The rest of the run then finished:
+
+.. code-block:: text
+
+    FAIL  routing      fail pending/rules/*: nothing fails under the pending row lanark_atx:routing:rules/*: remove the row
+    FAIL  constrained  fail pending/crossings/func: nothing fails under the pending row lanark_atx:constrained:crossings/func: remove the row
+    OPEN  clocks       fail slew/func/TT: 163.65 ps (at most 60), u_ingest_fifo.cfg_has1$_SDFF_PN0_/CLK; 118 of 17765 pins over
+    FAIL  exceptions   fail paths: 2 of 19 exceptions match no path in any mode: set_max_delay at constraints/lanark_atx.func.sdc:103, set_false_path at constraints/lanark_atx.func.sdc:105
+    PASS  sdc
+    figures: ... cell_area_um2=14848 wire_length_um=7.814e+05 power_mw=97.022 ...
+
+The router's rules and the crossing bounds now pass, so their pending rows are removed.
+The two exceptions that match no path are the scan outputs' bound and hold false path: with ``scan_out`` gated by ``scan_en``, which is 0 in functional mode, no path reaches those ports, and the two lines are removed from the functional SDC.
+Power on the workload is 97.0 mW (estimate, typical-only SRAM views).
