@@ -40,7 +40,7 @@ Open, each with its figure in `signoff/pending`:
 - Routed timing in run 7: setup -29.0 ps behind the late SRAM clock and hold -2.1 ps in functional mode, and hold in shift mode, which the flow does not repair yet.
 - Slew on the clock gates' test-enable nets and on 86 clock pins at TT, and port buffers on 22 non-scan ports.
 - The ECO stage did not finish on run 6 and was not run on run 7, and the hand-off views were written only from run 6.
-- A full sign-off run has not been made: the timing and layout groups ran on run 6; gate-level simulation, equivalence, crossings, DRC, LVS and IR drop did not.
+- A full sign-off run has not been made: the timing and layout groups ran on runs 6 and 7 (run 7: placement, grid, macros, parasitics, corners, routing, crossing bounds and sdc pass; static IR drop 3.33% and 3.49% against 3%, fed over the M9 straps without the bump sources); gate-level simulation, equivalence, structure, crossings, DRC and LVS did not run.
 
 The size is 1.8 times the requirement's estimate of 50,000 instances, although the table depth is at the smallest value accepted; run 1 gives the reason.
 Four mutants survive the bench: a clock gate's test enable and the test-mode term of a reset copy, seen only in test mode, and a replay row limit that a table of 8 entries cannot reach; the first stage of one upstream reset synchronizer changes only the port's opening time, which the interface bounds from above.
