@@ -39,6 +39,10 @@ ci:
 	$(MAKE) place check-floorplan
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/3_place.odb
 
+# the own checks run after a failing sign-off too, and the target fails if either did
+SIGNOFF_FLAGS ?=
 signoff: views
-	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) checks
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS); status=$$?; \
+	$(MAKE) -k checks; checks=$$?; \
+	echo "signoff exit $$status, own checks exit $$checks"; \
+	test $$status -eq 0 -a $$checks -eq 0

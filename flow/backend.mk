@@ -11,7 +11,8 @@ stage_run = env $(stage_env) VIEWS_DIR=$(views_dir) $(OPENROAD) -threads $(1) -e
 sdc_files := constraints/lanark_atx.func.sdc constraints/lanark_atx.common.sdc
 stage_helpers := flow/scripts/corners.tcl flow/scripts/clock_report.tcl flow/scripts/forwarded_clock.tcl \
 	flow/scripts/stage_report.tcl
-cts_inputs := $(flow_dir)/3_place.odb flow/scripts/scan_stitch.tcl flow/scripts/cts.tcl $(stage_helpers) $(sdc_files)
+cts_inputs := $(flow_dir)/3_place.odb flow/scripts/scan_stitch.tcl flow/scripts/ports.tcl flow/scripts/cts.tcl \
+	flow/scripts/shift.tcl $(stage_helpers) $(sdc_files) constraints/lanark_atx.shift.sdc
 route_inputs := $(flow_dir)/4_cts.odb flow/scripts/route.tcl $(stage_helpers) $(sdc_files)
 finish_inputs := $(flow_dir)/5_route.odb flow/scripts/finish.tcl flow/scripts/stream.tcl $(stage_helpers) $(sdc_files)
 eco_inputs := $(stamps)/finish flow/scripts/eco.tcl flow/scripts/stream.tcl $(stage_helpers) $(sdc_files)
@@ -27,6 +28,7 @@ cts: place
 	@if $(PYTHON) flow/stamp.py fresh $(stamps)/cts --outputs $(flow_dir)/4_cts.odb \
 		--inputs $(cts_inputs); then echo "cts: up to date"; else \
 		$(call stage_run,$(THREADS)) flow/scripts/cts.tcl > $(flow_dir)/reports/cts.log 2>&1 || { tail -40 $(flow_dir)/reports/cts.log; exit 1; } ; \
+		$(call stage_run,$(THREADS)) flow/scripts/shift.tcl > $(flow_dir)/reports/shift.log 2>&1 || { tail -40 $(flow_dir)/reports/shift.log; exit 1; } ; \
 		$(PYTHON) flow/stamp.py record $(stamps)/cts --inputs $(cts_inputs); fi
 
 route: cts

@@ -69,3 +69,34 @@ proc report_clock_tree {file corner clocks} {
   close $out
   puts [exec cat $file]
 }
+
+# clock root of a net: follow buffers, inverters and clock gates back to a root clock mux
+proc clock_root {net} {
+  global clock_roots
+  set start $net
+  set seen {}
+  while {$net ne "NULL"} {
+    set name [$net getName]
+    if {[info exists clock_roots($name)]} { break }
+    lappend seen $name
+    set driver [net_driver $net]
+    if {$driver eq ""} { set clock_roots($name) ""; break }
+    set inst [$driver getInst]
+    if {[regexp {^(u_core_clk_mux|u_fab_clk_mux|u_up_clk_mux_\d)\.} [$inst getName] -> root]} {
+      set clock_roots($name) $root
+      break
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      set clock_roots($name) ""
+      break
+    }
+  }
+  set root [expr {$net eq "NULL" ? "" : $clock_roots([$net getName])}]
+  foreach name $seen { set clock_roots($name) $root }
+  return $root
+}

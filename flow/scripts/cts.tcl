@@ -24,6 +24,10 @@ set block [ord::get_db_block]
 if {!$from_tree} {
   # scan chains
   source $scripts/scan_stitch.tcl
+
+  # port buffers
+  source $scripts/ports.tcl
+  buffer_ports_by_hand
   detailed_placement
 
   # The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of the registers,
@@ -63,12 +67,28 @@ if {!$from_tree} {
     }
     if {$nearest eq ""} {
       $iterm connect $net
-    } else {
-      set leaf [[[lindex $nearest 1] findITerm CLK] getNet]
+      continue
+    }
+    # The SRAM pin gets a copy of the register's leaf buffer, fed from the same net and placed at the pin,
+    # so that the macro's clock is no later than the registers'.
+    set leaf [[[lindex $nearest 1] findITerm CLK] getNet]
+    set leaf_driver [[net_driver $leaf] getInst]
+    if {![string match BUF* [[$leaf_driver getMaster] getName]]} {
       $iterm connect $leaf
       puts "sram clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf getName]"
+      continue
     }
+    set name "sram_clock_[string map {. _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]"
+    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $name]
+    set own [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $own
+    $iterm connect $own
+    $buffer setLocation [expr {$pin_x - 3000}] $pin_y
+    $buffer setPlacementStatus PLACED
+    puts "sram clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on $name, beside [$leaf_driver getName]"
   }
+  detailed_placement
   write_db $flow_dir/4_1_tree.odb
 }
 
@@ -113,7 +133,11 @@ for {set lane 0} {$lane < 8} {incr lane} {
 }
 
 # repair at both corners
+# The test pins are held by case analysis in this mode, so their nets are repaired with the hold released.
 release_lane_ports
+unset_case_analysis [get_ports {scan_en test_mode scan_clk}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode scan_clk}]
 repair_design
 repair_timing -setup -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 15 -max_buffer_percent 20
@@ -127,7 +151,7 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-write_db $flow_dir/4_cts.odb
+write_db $flow_dir/4_2_func.odb
 
 report_clock_tree $reports/cts_clock_tree.txt ss [list core_clk fab_clk {*}[lmap lane {0 1 2 3 4 5 6 7} { string cat up_clk_ $lane }]]
 report_forwarded_clocks {ss ff} $reports/cts_forwarded.txt

@@ -1,37 +1,6 @@
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-# clock root of a net: follow buffers, inverters and clock gates back to a root clock mux
-proc clock_root {net} {
-  global clock_roots
-  set start $net
-  set seen {}
-  while {$net ne "NULL"} {
-    set name [$net getName]
-    if {[info exists clock_roots($name)]} { break }
-    lappend seen $name
-    set driver [net_driver $net]
-    if {$driver eq ""} { set clock_roots($name) ""; break }
-    set inst [$driver getInst]
-    if {[regexp {^(u_core_clk_mux|u_fab_clk_mux|u_up_clk_mux_\d)\.} [$inst getName] -> root]} {
-      set clock_roots($name) $root
-      break
-    }
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      set clock_roots($name) ""
-      break
-    }
-  }
-  set root [expr {$net eq "NULL" ? "" : $clock_roots([$net getName])}]
-  foreach name $seen { set clock_roots($name) $root }
-  return $root
-}
-
 # Chains 0 to 7 hold lane i's core_clk registers (u_lane_i and the core side of u_up_rx_i),
 # 8 to 15 the up_clk registers of u_up_rx_i, 16 the fab_clk registers and 17 the shared core_clk registers.
 set members [dict create]
