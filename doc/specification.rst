@@ -370,9 +370,25 @@ Signals route on M1 to M7. M8 and M9 carry power.
 Power
 -----
 
-VDD and VSS have M1 and M2 followpins, M5 and M6 straps, and an M8 and M9 mesh reached by via stacks through M7.
+VDD and VSS have M1 and M2 followpins, M5 and M6 straps at 5.4 um, and an M7, M8 and M9 mesh (M7 at 5.4 um, M8 and M9 2 um wide at 12.5 um).
 The block's supply pins are its M9 straps.
-The IR analysis feeds them at flip-chip bump sites on a 50 um grid, each as source points under a 16 um pad.
+The IR analysis feeds them at flip-chip bump sites on a 50 um grid for each rail.
+The VSS grid is the VDD grid shifted by 25 um in x and y, so the two rails interleave.
+Coordinates are from the die's lower-left corner, and every site whose centre lies inside the die carries a bump.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - bump centres (um)
+   * - VDD
+     - x = 10 + 50i, y = 37.5 + 50j
+   * - VSS
+     - x = 35 + 50i, y = 12.5 + 50j
+
+With the M9 straps at a 12.5 um pitch from 5 um inside the core edge, this origin leaves a strap of each rail's own net under every pad, and the rows sit 12.5 um in from the south edge.
+Each bump is modelled as source points on every strap of its own net under its 16 um x 16 um pad, at the pad's lower edge, centre and upper edge.
+``make power-sources`` writes them from the database into ``signoff/lanark_atx.power.toml``, and it stops if a bump has no strap of its net under the pad.
 
 The static drop must stay at or below 3% of 0.7 V, 21 mV, on each rail.
 The block is fed straight from the bumps with no level above it, so it takes the whole budget.

@@ -14,7 +14,7 @@ check_python := env FLOW_HOME=$(FLOW_HOME) PYTHONDONTWRITEBYTECODE=1 $(PYTHON)
 check_odb := env FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -threads 1 -exit -no_init -no_splash -python
 check_timing := --sdc constraints/lanark_atx.func.sdc --openroad $(OPENROAD)
 
-.PHONY: checks check-clock check-lanes check-slvt check-utilization check-four-state check-scan check-own-faults
+.PHONY: checks check-clock check-lanes check-slvt check-utilization check-four-state check-scan check-own-faults power-sources
 
 checks: check-clock check-lanes check-slvt check-utilization check-four-state check-scan
 
@@ -39,6 +39,13 @@ check-four-state:
 
 check-scan:
 	$(check_python) scripts/check_scan.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --work $(checks_dir)/scan
+
+# bump feed points for the sign-off drop analysis
+POWER_DATABASE ?= $(checks_flow)/2_floorplan.odb
+POWER_SOURCES ?= signoff/lanark_atx.power.toml
+
+power-sources:
+	$(check_odb) scripts/power_sources.py --database $(POWER_DATABASE) --output $(POWER_SOURCES)
 
 # each check once on a bad input, where it must report a miss (exit status 1)
 # The timing cases run on the placed database with placement parasitics, because only the limits are at fault there.
