@@ -26,9 +26,34 @@ read_spef -corner ff $flow_dir/6_final.spef
 report_stage eco_before
 
 remove_fillers
+
+proc placement {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pins {net} {
+  set ids {}
+  foreach iterm [$net getITerms] {
+    lappend ids [$iterm getId]
+  }
+  return [lsort -integer $ids]
+}
+
+proc destroy_wires {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+}
+
+# layout before repair
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  dict set before [$inst getName] [placement $inst]
+}
+set connections [dict create]
+foreach net [$block getNets] {
+  dict set connections [$net getName] [net_pins $net]
 }
 
 # The output flops' nets also feed the next scan input, where hold may need a buffer.
@@ -44,57 +69,157 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 15 -max_buffer_percent 5
-detailed_placement
 
-# Wires of every net whose pins were added, resized or moved are routed again, and so are the nets
-# of their neighbours within 1 um, because a new cell can take a neighbour's pin access (DRT-1231).
-set changed {}
+# Unchanged cells are locked while legalizing, so that only new and resized cells move.
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  lappend changed [$inst getBBox]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+  if {[dict get $before $name] ne [placement $inst]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
 }
-set halo 1000
-set bins [dict create]
-foreach box $changed {
-  # neighbours are found by the 10 um bin of their lower left corner, so the bins reach one cell width further
-  for {set x [expr {([$box xMin] - $halo - 6000) / 10000}]} {$x <= ([$box xMax] + $halo) / 10000} {incr x} {
-    for {set y [expr {([$box yMin] - $halo - 6000) / 10000}]} {$y <= ([$box yMax] + $halo) / 10000} {incr y} {
-      dict lappend bins $x,$y $box
-    }
-  }
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
-set touched [dict create]
+
+# nets whose pins were added, removed, resized or moved
+set changed [dict create]
+set added 0
+set resized 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set key "[expr {[$box xMin] / 10000}],[expr {[$box yMin] / 10000}]"
-  if {![dict exists $bins $key]} continue
-  set near 0
-  foreach other [dict get $bins $key] {
-    if {[$box xMax] + $halo >= [$other xMin] && [$box xMin] - $halo <= [$other xMax] &&
-        [$box yMax] + $halo >= [$other yMin] && [$box yMin] - $halo <= [$other yMax]} {
-      set near 1
-      break
-    }
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    if {[dict get $before $name] eq [placement $inst]} continue
+    incr resized
+  } else {
+    incr added
   }
-  if {!$near} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] $net }
   }
 }
-puts "eco: [dict size $touched] nets touched"
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+set removed 0
+foreach name [dict keys $before] {
+  if {[$block findInst $name] eq "NULL"} { incr removed }
 }
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $connections $name] && [dict get $connections $name] eq [net_pins $net]} continue
+  dict set changed $name $net
+}
+puts "eco: $added cells added, $resized resized or moved, $removed removed, [dict size $changed] nets changed"
+
+# Detailed routing starts in tiles of 7 by 7 routing cells, and it stops with DRT-1231 (a pin without
+# access point) where an old wire ends on a tile edge over a pin whose access points all lie in the
+# other tile. The wires of unchanged pins that cross a tile edge and carry such a wire end are routed again.
+proc tile_edge {low high origin tile} {
+  set edge [expr {$origin + (($low - $origin + $tile - 1) / $tile) * $tile}]
+  if {$edge <= $high} { return $edge }
+  return ""
+}
+
+set grid [$block getGCellGrid]
+set columns [$grid getGridX]
+set rows [$grid getGridY]
+set tile_x [expr {7 * ([lindex $columns 1] - [lindex $columns 0])}]
+set tile_y [expr {7 * ([lindex $rows 1] - [lindex $rows 0])}]
+set paths [odb::dbWirePathItr]
+set path [odb::new_dbWirePath]
+set segment [odb::new_dbWirePathShape]
+set edges [dict create]
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [dict exists $changed [$net getName]]} continue
+    if {[$net getWire] eq "NULL"} continue
+    set box [$iterm getBBox]
+    set x [tile_edge [$box xMin] [$box xMax] [lindex $columns 0] $tile_x]
+    set y [tile_edge [$box yMin] [$box yMax] [lindex $rows 0] $tile_y]
+    if {$x eq "" && $y eq ""} continue
+    $paths begin [$net getWire]
+    while {![dict exists $edges [$net getName]] && [$paths getNextPath $path]} {
+      while {[$paths getNextShape $segment]} {
+        set shape [$segment cget -shape]
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ni {M1 M2}} continue
+        if {[$shape xMax] < [$box xMin] || [$shape xMin] > [$box xMax]} continue
+        if {[$shape yMax] < [$box yMin] || [$shape yMin] > [$box yMax]} continue
+        if {$x ne "" && $x in [list [$shape xMin] [$shape xMax]] || $y ne "" && $y in [list [$shape yMin] [$shape yMax]]} {
+          dict set edges [$net getName] $net
+          break
+        }
+      }
+    }
+  }
+}
+puts "eco: [dict size $edges] unchanged nets end on a tile edge over a pin"
+set changed [dict merge $changed $edges]
+
+destroy_wires [dict values $changed]
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-if {[dict size $touched]} {
-  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+# Where a pin still stops detailed routing with DRT-1231, the wires of its net are destroyed and
+# routing starts again, with all of the cell's nets on a repeat. A stopped router keeps its partial
+# routes as shapes that it reports as shorts and can't remove, so pin_access first reads the design afresh.
+set rerouted $changed
+set access {}
+for {set round 1} {1} {incr round} {
+  set log $reports/eco_route_$round.log
+  file delete $log
+  if {$round > 1} {
+    tee -file $log -append pin_access
+    set access -no_pin_access
+  }
+  set command [list detailed_route {*}$access -output_drc $reports/eco_drc.rpt -verbose 1]
+  if {![catch {tee -file $log -append $command} message]} break
+  set stream [open $log]
+  set text [read $stream]
+  close $stream
+  set pins [dict create]
+  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    dict set pins $pin 1
+  }
+  set pins [dict keys $pins]
+  if {![llength $pins]} {
+    error "eco: detailed route failed in round $round ($message)"
+  }
+  if {$round == 3} {
+    error "eco: pins without access after $round rounds of detailed route: [join $pins {, }]"
+  }
+
+  set nets [dict create]
+  foreach pin $pins {
+    set owner [string range $pin 0 [string last / $pin]-1]
+    set term [string range $pin [string last / $pin]+1 end]
+    if {$owner eq "PIN"} {
+      set iterms {}
+      set net [[$block findBTerm $term] getNet]
+    } else {
+      set inst [$block findInst $owner]
+      set iterms [$inst getITerms]
+      set net [[$inst findITerm $term] getNet]
+    }
+    if {![dict exists $rerouted [$net getName]]} {
+      dict set nets [$net getName] $net
+      continue
+    }
+    foreach iterm $iterms {
+      set other [$iterm getNet]
+      if {$other eq "NULL" || [$other isSpecial] || [dict exists $rerouted [$other getName]]} continue
+      dict set nets [$other getName] $other
+    }
+  }
+  if {![dict size $nets]} {
+    error "eco: pins without access on nets already routed again: [join $pins {, }]"
+  }
+  puts "eco: round $round, [llength $pins] pins without access, [dict size $nets] more nets to route"
+  destroy_wires [dict values $nets]
+  set rerouted [dict merge $rerouted $nets]
 }
+puts "eco: [dict size $rerouted] nets routed again in $round rounds of detailed route"
 
 # each threshold flavour has its own fill, to continue the implant of its neighbours
 set fillers {}
