@@ -15,7 +15,8 @@ cts_inputs := $(flow_dir)/3_place.odb flow/scripts/scan_stitch.tcl flow/scripts/
 	flow/scripts/shift.tcl $(stage_helpers) $(sdc_files) constraints/lanark_atx.shift.sdc
 route_inputs := $(flow_dir)/4_cts.odb flow/scripts/route.tcl $(stage_helpers) $(sdc_files)
 finish_inputs := $(flow_dir)/5_route.odb flow/scripts/finish.tcl flow/scripts/stream.tcl $(stage_helpers) $(sdc_files)
-eco_inputs := $(stamps)/finish flow/scripts/eco.tcl flow/scripts/stream.tcl $(stage_helpers) $(sdc_files)
+eco_inputs := $(stamps)/finish flow/scripts/eco.tcl flow/scripts/stream.tcl $(stage_helpers) $(sdc_files) \
+	constraints/lanark_atx.shift.sdc
 views_inputs := $(stamps)/eco flow/scripts/views.tcl flow/scripts/corners.tcl $(sdc_files) constraints/lanark_atx.shift.sdc
 final_outputs := $(flow_dir)/6_final.odb $(flow_dir)/6_final.gds $(flow_dir)/6_final.v $(flow_dir)/6_final.spef
 view_outputs := $(foreach corner,ss tt ff,$(views_dir)/lanark_atx_$(corner).lib $(views_dir)/lanark_atx_$(corner).spef) \
@@ -47,7 +48,9 @@ finish: route
 eco: finish
 	@if $(PYTHON) flow/stamp.py fresh $(stamps)/eco --outputs $(final_outputs) \
 		--settings ROUTE_THREADS=$(ROUTE_THREADS) --inputs $(eco_inputs); then echo "eco: up to date"; else \
-		$(call stage_run,$(ROUTE_THREADS)) flow/scripts/eco.tcl > $(flow_dir)/reports/eco.log 2>&1 || { tail -40 $(flow_dir)/reports/eco.log; exit 1; } ; \
+		for mode in func shift; do \
+			ECO_MODE=$$mode $(call stage_run,$(ROUTE_THREADS)) flow/scripts/eco.tcl > $(flow_dir)/reports/eco_$$mode.log 2>&1 || { tail -40 $(flow_dir)/reports/eco_$$mode.log; exit 1; } ; \
+		done && \
 		$(PYTHON) flow/stamp.py record $(stamps)/eco --settings ROUTE_THREADS=$(ROUTE_THREADS) --inputs $(eco_inputs); fi
 
 # one session a corner, so that no view takes another corner's delays

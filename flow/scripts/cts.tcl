@@ -138,7 +138,6 @@ release_lane_ports
 unset_case_analysis [get_ports {scan_en test_mode scan_clk}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode scan_clk}]
-repair_design
 repair_timing -setup -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 15 -max_buffer_percent 20
 foreach entry $output_flops {

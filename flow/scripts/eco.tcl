@@ -5,11 +5,16 @@ set kit $::env(FLOW_HOME)/platforms/asap7
 set reports $flow_dir/reports
 file mkdir $reports
 
+# one round a mode: the functional round repairs slew, setup and hold, the shift round hold alone,
+# because the two modes' constraints cannot be read into one session
+set mode $::env(ECO_MODE)
+set stage eco_$mode
+
 read_db $flow_dir/6_final.odb
 source $scripts/corners.tcl
 read_corners {ss ff}
 set ::clock_tree_built 1
-read_sdc $project_root/constraints/lanark_atx.func.sdc
+read_sdc $project_root/constraints/lanark_atx.$mode.sdc
 set_propagated_clock [all_clocks]
 source $kit/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
@@ -23,7 +28,7 @@ set block [ord::get_db_block]
 # parasitics extracted at the end of the previous stage, the same rules at both corners
 read_spef -corner ss $flow_dir/6_final.spef
 read_spef -corner ff $flow_dir/6_final.spef
-report_stage eco_before
+report_stage ${stage}_before
 
 remove_fillers
 
@@ -66,9 +71,16 @@ foreach inst [$block getInsts] {
 # repair on the routed layout
 release_lane_ports
 global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin 15 -max_buffer_percent 5
+if {$mode eq "func"} {
+  # the test pins' nets too, which their case analysis hides from repair
+  unset_case_analysis [get_ports {scan_en test_mode scan_clk}]
+  repair_design
+  set_case_analysis 0 [get_ports {scan_en test_mode scan_clk}]
+  repair_timing -setup -repair_tns 100 -max_passes 10
+  repair_timing -hold -hold_margin 15 -max_buffer_percent 5
+} else {
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+}
 
 # Unchanged cells are locked while legalizing, so that only new and resized cells move.
 set locked {}
@@ -159,7 +171,7 @@ puts "eco: [dict size $edges] unchanged nets end on a tile edge over a pin"
 set changed [dict merge $changed $edges]
 
 destroy_wires [dict values $changed]
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 
 # Where a pin still stops detailed routing with DRT-1231, the wires of its net are destroyed and
 # routing starts again, with all of the cell's nets on a repeat. A stopped router keeps its partial
@@ -167,13 +179,13 @@ global_route -end_incremental -congestion_report_file $reports/eco_congestion.rp
 set rerouted $changed
 set access {}
 for {set round 1} {1} {incr round} {
-  set log $reports/eco_route_$round.log
+  set log $reports/${stage}_route_$round.log
   file delete $log
   if {$round > 1} {
     tee -file $log -append pin_access
     set access -no_pin_access
   }
-  set command [list detailed_route {*}$access -output_drc $reports/eco_drc.rpt -verbose 1]
+  set command [list detailed_route {*}$access -output_drc $reports/${stage}_drc.rpt -verbose 1]
   if {![catch {tee -file $log -append $command} message]} break
   set stream [open $log]
   set text [read $stream]
@@ -234,4 +246,10 @@ check_placement -verbose
 
 write_final $flow_dir
 write_parasitics $flow_dir
-report_extracted eco
+if {$mode eq "func"} {
+  report_extracted $stage
+} else {
+  read_spef -corner ss $flow_dir/6_final.spef
+  read_spef -corner ff $flow_dir/6_final.spef
+  report_stage $stage
+}

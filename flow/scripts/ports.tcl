@@ -45,12 +45,16 @@ proc buffer_ports_by_hand {} {
       [$buffer findITerm Y] connect $buffered
     } else {
       if {$driver ne "" && [is_port_cell [$driver getInst]] && [llength $loads] == 0} continue
+      # The port keeps its net, which carries its name into the netlist, and the logic moves to a new one.
       set buffer [cell_at_pin BUFx4f_ASAP7_75t_L port_buffer_$index $pin_x $pin_y]
-      set buffered [odb::dbNet_create $block port_buffer_${index}_net]
-      $port disconnect
-      $port connect $buffered
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $buffered
+      set logic [odb::dbNet_create $block port_buffer_${index}_net]
+      foreach iterm [concat [list $driver] $loads] {
+        if {$iterm eq ""} continue
+        $iterm disconnect
+        $iterm connect $logic
+      }
+      [$buffer findITerm A] connect $logic
+      [$buffer findITerm Y] connect $net
     }
     incr count
   }

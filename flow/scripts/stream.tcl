@@ -30,6 +30,10 @@ proc write_final {folder} {
 # parasitics of the routed layout; extraction drops the router's patches, so it runs after the database is written
 proc write_parasitics {folder} {
   set kit $::env(FLOW_HOME)/platforms/asap7
+  # The technology LEF gives the cuts no resistance, so they take the platform's values (ohms), as sign-off's extraction does.
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $kit/rcx_patterns.rules
   write_spef $folder/6_final.spef
