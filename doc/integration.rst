@@ -54,3 +54,9 @@ Hand-off views
 --------------
 
 ``make views`` builds the hand-off set under ``build/views``: the GDS, the LEF abstract, Liberty timing models at SS, TT and FF (each written in a session with one corner loaded, from an SDC without a driving cell on the clock ports), the final netlist, the SPEF of each corner and the SDC of each mode.
+Each Liberty model carries the eight forwarded clocks as generated clocks on the ``tx_fclk`` pins, inverted from ``core_clk``.
+The SDC of each mode sources ``lanark_atx.common.sdc`` beside it and the ``at_mean_arrival`` procedure of the sign-off installation, which sets the port delays against each clock's mean arrival at its registers.
+The views of run 9 were written from a database whose netlist drives ``m_axis_tlast`` and ``s_axis_tready`` twice (see the run record), so they are not for integration.
+
+Power is fed at flip-chip bumps on the M9 straps, VDD and VSS on interleaved 50 um grids, as the specification's power section gives.
+Run 9 measured a static drop of 2.86% on VDD and 2.40% on VSS at 97.2 mW, with the SRAMs' typical-only views, so both figures are estimates.

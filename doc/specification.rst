@@ -293,9 +293,10 @@ Clock tree
 ----------
 
 ``core_clk`` enters at the west face of the PLL keep-out, at the south-east corner.
-The test clock mux at the pin selects ``scan_clk`` in scan shift.
-A trunk with double width and double spacing (M6 horizontal, M7 vertical) runs to the centroid of the lane band, and an H-tree taps each lane column, the output clusters along the south band and the north band.
-The stock tree builder builds the leaves below the taps.
+Repair buffers the wire from the pin to the root clock mux, which the placer puts among the registers about 90 um from the pin, and the mux selects ``scan_clk`` in scan shift.
+The stock tree builder builds the tree from the mux: a top level over the 37 clock gates and the 41 reset registers that stand at the root, and a tree below each gate in clusters of up to 30 sinks within 60 um.
+Each SRAM clock pin is taken off the net before the tree is built.
+Afterwards it gets a copy of its nearest register's leaf buffer, fed from the same net and placed at the pin, so that the macro is clocked with its registers and not on a macro tree of its own.
 
 .. list-table::
    :header-rows: 1
@@ -316,9 +317,11 @@ The stock tree builder builds the leaves below the taps.
      - 60 ps
      - 60 ps
 
-The trunk runs about 150 um from the corner to the centroid, and a further 100 um to the farthest tap.
-At about 1 ps per um on M6 and M7 with BUFx12 repeaters every 50 um, and 15 ps per repeater, that is about 330 ps.
-The leaves are held to about 60 ps below the taps, so the budget is met only with the leaves of every tap balanced to within 40 ps.
+The planned trunk from the keep-out, with double-width M6 and M7 legs and an H-tree to the taps, is not built.
+Moved to the pin, the mux made every tree 35 to 60 ps later, because the tree builder then buffers the long root wire itself.
+The path to a lane register, at SS on placement parasitics, spends 169 ps before the first branch (input 38 ps, pin buffer 30 ps, mux 57 ps, root buffer 44 ps), about 70 ps in the two levels to the gate, 31 ps in the gate and about 155 ps in the four levels below it, because each lane gate clocks 1,255 registers.
+Even with no delay between the root buffer and the gates, 169, 31 and 155 ps add up to 355 ps, over the 350 ps limit, so a trunk in place of the two top levels cannot meet it alone.
+Both clock figures are listed as misses with the run that measured them.
 The port-register rule (5% of the period or 30 ps, whichever is larger, so 50 ps) binds the output clusters, which sit on their own taps.
 
 Clock gates sit at tap level only, ICGx4 or stronger, and every ``core_clk`` sink is behind exactly one gate.
@@ -400,6 +403,9 @@ Scan
 Every flip-flop is a scan flip-flop (SDFH), swapped and stitched by the project's own scripts.
 There are 18 chains, by domain, so that no chain crosses trees: one per lane on ``core_clk``, one per lane on ``up_clk[i]``, one on ``fab_clk`` and one for the shared ``core_clk`` logic.
 No chain ends on a synchronizer's first stage.
+
+In scan shift every domain runs on ``scan_clk``, so a path between domains sees the difference of their trees, up to 300 ps against about 60 ps of data delay.
+The flow adds buffers to ``scan_clk`` at the mux input of each shorter domain until that domain's mean arrival at SS meets the ``core_clk`` tree's, and then repairs hold in shift mode.
 
 Size
 ----

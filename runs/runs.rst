@@ -108,3 +108,36 @@ Overflow and DRC are given once the run reaches routing.
      - 101,160
      - 21,902
      - run07_route.rst
+   * - 8
+     - a62f3a3 (RTL), run 7's placement, fd26d79 (stages after it)
+     - detailed route and GDS, before the ECO
+     - -4.0
+     - -24.9
+     - -9.9 (core_clk, FF); shift -62.7 (sign-off, SS)
+     - 0
+     - 0
+     - 100,343
+     - 21,866
+     - run08_clock_tree.rst
+   * - 9
+     - d7e435a, 4e8134b from the ECO on (``make signoff``, clean checkout)
+     - sign-off and own checks
+     - +14.6 (sign-off, SS)
+     - 0
+     - -3.5 (core_clk, FF); shift -62.4 (SS)
+     - 0
+     - 0
+     - 100,958
+     - 21,912
+     - run09_signoff.rst
+   * - 10
+     - b8ecc6e (ports.tcl), run 7's placement
+     - clock tree, structure and equivalence only
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - run09_signoff.rst
