@@ -91,3 +91,18 @@ These are left to the ECO stage, which repairs on the extracted parasitics.
 
 Against run 7 (564.0 ps, 197.7 ps) this is 79 ps less insertion and 70 ps less skew, still over the 350 ps and 80 ps limits.
 The specification's clock tree section gives the path budget that keeps the insertion delay above 350 ps with this entry point.
+
+ECO rounds on run 8
+-------------------
+
+The ECO stage of commit b8ecc6e (before its test-pin repair and cut resistances) then ran on run 8's final database, one round a mode.
+The functional round added 490 cells and routed 1,817 nets again in one round of detailed routing (43 minutes on 4 threads); the shift round added 8 hold buffers and routed 704 nets again (35 minutes), both with 0 markers.
+
+.. code-block:: text
+
+    flow report      setup core_clk   hold core_clk   hold scan_clk
+    before           -4.0 ps          -9.9 ps         -13.6 ps (after the functional round)
+    after            +5.7 ps          -0.5 ps         +10.8 ps
+
+Sign-off on the result (``--only slack,electrical``): setup +4.2 ps at SS, functional hold -0.3 ps at FF on 1 endpoint, shift hold -64.8 ps at SS on 54 endpoints, and 31 slew misses at SS (worst 0.354 ns).
+The shift misses are the paths that run 9's record describes, which the flow's shift session does not see.

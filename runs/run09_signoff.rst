@@ -99,8 +99,11 @@ Shift-mode hold, repaired before routing to +14.3 ps, reads -62.4 ps at SS in si
 Two causes were found.
 The ECO repaired the functional mode only, and the flow's own extraction gave the cuts no resistance, because the technology LEF has none, while sign-off's extraction gives them the platform's values.
 Commit b8ecc6e adds a shift round to the ECO and the cut resistances to the flow's extraction.
-On run 8 the shift round ran in 30 minutes; it found 8 endpoints on the flow's parasitics.
-A full rebuild with both has not been run.
+Both ECO rounds ran on run 8's final database (the shift round in 35 minutes, 8 hold buffers, 704 nets routed again, 0 markers), and the flow's own report then read +10.8 ps of shift hold.
+Sign-off on that database still finds -64.8 ps at SS on 54 endpoints, with setup +4.2 ps and functional hold -0.3 ps.
+Its worst path starts at ``u_up_rx_0.u_clear_read.req`` on the ``core_clk`` tree (clock at 425 ps) and ends at the first synchronizer stage of the ``up_clk_0`` domain, whose clock arrives at 551 ps behind 13 balance buffers, because the balance aimed at the mean of all ``core_clk`` registers rather than at the registers that exchange data with the domain.
+``report_checks`` to that pin in a flow session with the shift constraints found no path, so the flow's shift round cannot see these misses; the cause of that difference is not found yet.
+A full rebuild with both changes has not been run.
 
 The 50 slew misses are scan-enable leaf nets, held at 0 by case analysis, which the ECO's repair did not touch; the ECO now releases the test pins as the clock tree stage does.
 The clock slew at TT (37 pins, worst 245.6 ps) and the fab_clk port registers are on single late leaves of the stock trees.

@@ -119,6 +119,17 @@ Overflow and DRC are given once the run reaches routing.
      - 100,343
      - 21,866
      - run08_clock_tree.rst
+   * - 8
+     - b8ecc6e ECO stage (without the test-pin repair and cut resistances) on run 8
+     - ECO, both rounds
+     - +4.2 (sign-off, SS)
+     - 0
+     - -0.3 (core_clk, FF); shift -64.8 (SS)
+     - 0
+     - 0
+     - 
+     - 21,903
+     - run08_clock_tree.rst
    * - 9
      - d7e435a, 4e8134b from the ECO on (``make signoff``, clean checkout)
      - sign-off and own checks

@@ -43,7 +43,8 @@ Closed: the specification and interface documents, the design review, the Murphi
 Open, each with its figure in `signoff/pending`:
 
 - Structure, equivalence and the RTL comparison fail in run 9 on two output ports (m_axis_tlast, s_axis_tready) that the port buffers left with two drivers in the netlist. The fix is in commit b8ecc6e; structure and equivalence pass on a clock tree database built with it (run 10), not yet on a full rebuild.
-- Shift-mode hold misses by 62 ps after routing, and 50 scan-enable pins miss the slew limit. Commit b8ecc6e adds a shift round to the ECO, repairs the test pins' nets there and gives the flow's extraction the cut resistances that sign-off uses; no full rebuild has run with them.
+- Shift-mode hold misses by 62 ps after routing, on paths from the upstream units' core_clk registers into the balanced domains, because the scan_clk balance aims at the mean of all core_clk registers. Commit b8ecc6e adds a shift round to the ECO, but on run 8 sign-off still found -64.8 ps after it, and the flow's shift session sees no path to the synchronizer pins concerned; the cause of that difference is not found.
+- 50 scan-enable pins miss the slew limit; the ECO now repairs the test pins' nets and the flow's extraction takes the cut resistances that sign-off uses (commit b8ecc6e), not yet run on a full rebuild.
 - The core_clk tree misses its insertion delay (489 ps against 350) and skew (122 ps against 80). The plan's hand-built trunk is not built; the specification's clock tree section shows from run 8's paths that the levels below the root buffer alone take about 355 ps at SS with this clock entry and these gates. Clock-pin slew at TT and the fab_clk port registers miss on single wide leaves of the stock trees.
 - Functional hold at FF misses by 3.5 ps on one scan input.
 
