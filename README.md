@@ -50,7 +50,7 @@ Open, each with its figure in `signoff/pending`:
 
 The size is 1.8 times the requirement's estimate of 50,000 instances, although the table depth is at the smallest value accepted; run 1 gives the reason.
 Four mutants survive the bench: a clock gate's test enable and the test-mode term of a reset copy, seen only in test mode, and a replay row limit that a table of 8 entries cannot reach; the first stage of one upstream reset synchronizer changes only the port's opening time, which the interface bounds from above.
-A placed design at 91,800 instances takes about 40 minutes through placement on 4 threads, so CI takes about 45 minutes rather than the 20 aimed at, and `make signoff` about three and a half hours.
+A placed design at 91,800 instances takes about 40 minutes through placement on 4 threads, so CI takes about 50 minutes (a clean-clone trial of commit fbb2e95 with an empty HOME passed) rather than the 20 aimed at, and `make signoff` about three and a half hours.
 
 ## RTL freeze
 
