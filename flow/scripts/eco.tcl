@@ -243,20 +243,24 @@ foreach net [$block getNets] {
 set changed [dict merge $changed $rule_nets]
 puts "eco: $added cells added, $resized resized or moved, $removed removed, [dict size $changed] nets changed"
 
-# Detailed routing starts in tiles of 7 by 7 routing cells, and it stops with DRT-1231 (a pin without
-# access point) where an old wire ends on a tile edge over a pin whose access points all lie in the
-# other tile. The wires of unchanged pins that cross a tile edge and carry such a wire end are routed again.
-proc tile_edge {low high origin tile} {
-  set edge [expr {$origin + (($low - $origin + $tile - 1) / $tile) * $tile}]
-  if {$edge <= $high} { return $edge }
-  return ""
+# Detailed routing works in tiles of 7 by 7 routing cells, shifted by a different count of cells from one
+# iteration to the next (run 11's ECO stopped in the third iteration, whose tile edges lie 5 cells off the
+# first's), so any line of the routing-cell grid can become a tile edge. It stops with DRT-1231 (a pin without
+# access point) where an old wire ends on such a line over a pin whose access points all lie on the other
+# side. The wires of unchanged pins that carry a wire end on a grid line over the pin are routed again.
+proc grid_lines {low high origin step} {
+  set lines {}
+  for {set line [expr {$origin + (($low - $origin + $step - 1) / $step) * $step}]} {$line <= $high} {incr line $step} {
+    lappend lines $line
+  }
+  return $lines
 }
 
 set grid [$block getGCellGrid]
 set columns [$grid getGridX]
 set rows [$grid getGridY]
-set tile_x [expr {7 * ([lindex $columns 1] - [lindex $columns 0])}]
-set tile_y [expr {7 * ([lindex $rows 1] - [lindex $rows 0])}]
+set step_x [expr {[lindex $columns 1] - [lindex $columns 0]}]
+set step_y [expr {[lindex $rows 1] - [lindex $rows 0]}]
 set paths [odb::dbWirePathItr]
 set path [odb::new_dbWirePath]
 set segment [odb::new_dbWirePathShape]
@@ -265,11 +269,11 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [dict exists $changed [$net getName]]} continue
-    if {[$net getWire] eq "NULL"} continue
+    if {[dict exists $edges [$net getName]] || [$net getWire] eq "NULL"} continue
     set box [$iterm getBBox]
-    set x [tile_edge [$box xMin] [$box xMax] [lindex $columns 0] $tile_x]
-    set y [tile_edge [$box yMin] [$box yMax] [lindex $rows 0] $tile_y]
-    if {$x eq "" && $y eq ""} continue
+    set xs [grid_lines [$box xMin] [$box xMax] [lindex $columns 0] $step_x]
+    set ys [grid_lines [$box yMin] [$box yMax] [lindex $rows 0] $step_y]
+    if {![llength $xs] && ![llength $ys]} continue
     $paths begin [$net getWire]
     while {![dict exists $edges [$net getName]] && [$paths getNextPath $path]} {
       while {[$paths getNextShape $segment]} {
@@ -277,7 +281,7 @@ foreach inst [$block getInsts] {
         if {[$shape isVia] || [[$shape getTechLayer] getName] ni {M1 M2}} continue
         if {[$shape xMax] < [$box xMin] || [$shape xMin] > [$box xMax]} continue
         if {[$shape yMax] < [$box yMin] || [$shape yMin] > [$box yMax]} continue
-        if {$x ne "" && $x in [list [$shape xMin] [$shape xMax]] || $y ne "" && $y in [list [$shape yMin] [$shape yMax]]} {
+        if {[$shape xMin] in $xs || [$shape xMax] in $xs || [$shape yMin] in $ys || [$shape yMax] in $ys} {
           dict set edges [$net getName] $net
           break
         }
@@ -285,7 +289,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "eco: [dict size $edges] unchanged nets end on a tile edge over a pin"
+puts "eco: [dict size $edges] unchanged nets end on a routing-cell line over a pin"
 set changed [dict merge $changed $edges]
 
 destroy_wires [dict values $changed]
