@@ -200,6 +200,19 @@ proc build_core_clock_tree {segment_um buffered branch_master tap_master} {
       lassign [sink_location $iterm] x y
       lappend by_tap([nearest_tap $taps $x $y]) [list $iterm $x $y]
     }
+    # A lane's output gate clocks its data and valid registers and its forwarded clock: they stay on the tap
+    # nearest their centre, under one gate, so that their clock paths part only below it. In run 11 lane 4's
+    # cluster straddled the core's centre line, and its registers on the other half's tap missed output hold
+    # by 49 ps at SS.
+    if {[regexp {^u_lane_\d\.u_cg_output\.} $name]} {
+      set cluster {}
+      foreach index [array names by_tap] {
+        lappend cluster {*}$by_tap($index)
+      }
+      lassign [centroid $cluster] x y
+      array unset by_tap
+      set by_tap([nearest_tap $taps $x $y]) $cluster
+    }
     set order [lsort -decreasing -command {apply {{a b} { expr {[llength $a] - [llength $b]} }}} \
       [lmap index [array names by_tap] { set by_tap($index) }]]
     set first 1
@@ -337,4 +350,57 @@ proc core_clock_mean {corner} {
     incr count
   }
   return [expr {$sum / $count}]
+}
+
+# Sinks split at the median of the longer side until each group spans at most limit (width plus height).
+proc split_wide {sinks limit} {
+  if {[llength $sinks] < 2} { return [list $sinks] }
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $limit} { return [list $sinks] }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_wide [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_wide [lrange $sorted $half end] $limit]]
+}
+
+# The stock builder can leave a leaf over a wide group: in run 11 one fab_clk leaf drove 17 registers over
+# 118 um and gave 105.7 ps of slew at TT. Such a leaf keeps the sinks of one compact group, and a copy of it,
+# fed from the same net and placed at their centre, takes each other group.
+proc split_wide_leaves {pattern limit_um} {
+  set block [ord::get_db_block]
+  set limit [expr {$limit_um * 1000.0}]
+  set copies 0
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    set sinks {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [sink_location $iterm] x y
+      lappend sinks [list $iterm $x $y]
+    }
+    set groups [split_wide $sinks $limit]
+    if {[llength $groups] < 2} continue
+    set input [[$inst findITerm A] getNet]
+    lassign [centroid [lindex $groups 0]] x y
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    foreach group [lrange $groups 1 end] {
+      lassign [centroid $group] x y
+      set name [$inst getName]_split$copies
+      set copy [clock_cell [[$inst getMaster] getName] $name $x $y]
+      set net [clock_net ${name}_net]
+      [$copy findITerm A] connect $input
+      [$copy findITerm Y] connect $net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr copies
+    }
+    puts "clock leaves: [$inst getName] over [llength $sinks] sinks split into [llength $groups] groups"
+  }
+  puts "clock leaves: $copies copies of stock leaves wider than $limit_um um"
 }

@@ -68,6 +68,7 @@ if {!$from_tree} {
     -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
     -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 -balance_levels \
     -apply_ndr none -repair_clock_nets -dont_use_dummy_load
+  split_wide_leaves clkbuf_leaf_* 60
 
   # SRAM clock pins onto the register tree
   foreach entry $sram_clocks {
