@@ -190,13 +190,21 @@ if {$mode eq "func"} {
   balance_clock_leaves fab_clk ss 45
   report_clock_tree $reports/${stage}_clock_tree_balanced.txt ss {core_clk fab_clk}
   # the test pins' nets too, which their case analysis hides from repair
+  # Slew is repaired to 20% inside the limit: after run 11's ECO, nets that the ECO routed again came out up
+  # to 11% over it at SS (0.356 ns against 0.32), in the flow's timing as in sign-off's.
   unset_case_analysis [get_ports {scan_en test_mode scan_clk}]
-  repair_design
+  repair_design -slew_margin 20 -cap_margin 20
   set_case_analysis 0 [get_ports {scan_en test_mode scan_clk}]
   repair_timing -setup -repair_tns 100 -max_passes 10
   repair_timing -hold -hold_margin 15 -max_buffer_percent 5
 } else {
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin 20 -cap_margin 20
+  set_case_analysis 1 [get_ports {scan_en test_mode}]
+  # The upstream data inputs are timed in shift mode from the mean core_clk arrival, which the flow takes
+  # from another register than sign-off: after run 11's ECO the flow read +10.2 ps where sign-off read -8.2 ps
+  # (up_data[1]), so the shift round repairs hold to 25 ps.
+  repair_timing -hold -hold_margin 25 -max_buffer_percent 5
 }
 
 # Unchanged cells are locked while legalizing, so that only new and resized cells move.
