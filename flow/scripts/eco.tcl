@@ -153,6 +153,10 @@ proc balance_clock_leaves {clock corner slew_ps} {
     set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     if {$driver eq ""} continue
     set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    # A lane's output leaf clocks its data registers and its forwarded clock alike, and keeps the size that the
+    # clock tree stage gave it with the forwarded clocks' chain: in run 12 this balance took lane 4's leaf from
+    # BUFx4f to BUFx4, whose slower fall moved the edge later, and lane 4 missed output hold by 1.1 ps at SS.
+    if {[regexp {^u_lane_\d\.u_cg_output\.} [$inst getName]]} continue
     if {[lsearch -exact $masters [[$inst getMaster] getName]] >= 0} { dict set leaves [$inst getName] $inst }
   }
   set target [expr {$sum / $count}]
