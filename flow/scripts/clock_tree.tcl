@@ -368,7 +368,7 @@ proc split_wide {sinks limit} {
 # The stock builder can leave a leaf over a wide group: in run 11 one fab_clk leaf drove 17 registers over
 # 118 um and gave 105.7 ps of slew at TT. Such a leaf keeps the sinks of one compact group, and a copy of it,
 # fed from the same net and placed at their centre, takes each other group.
-proc split_wide_leaves {pattern limit_um} {
+proc split_wide_leaves {pattern limit_um {splitter split_wide}} {
   set block [ord::get_db_block]
   set limit [expr {$limit_um * 1000.0}]
   set copies 0
@@ -381,7 +381,7 @@ proc split_wide_leaves {pattern limit_um} {
       lassign [sink_location $iterm] x y
       lappend sinks [list $iterm $x $y]
     }
-    set groups [split_wide $sinks $limit]
+    set groups [$splitter $sinks $limit]
     if {[llength $groups] < 2} continue
     set input [[$inst findITerm A] getNet]
     lassign [centroid [lindex $groups 0]] x y

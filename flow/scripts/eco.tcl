@@ -185,11 +185,56 @@ proc balance_clock_leaves {clock corner slew_ps} {
   puts "eco: $resized of [dict size $leaves] $clock leaves resized towards [format %.1f $target] ps at $corner"
 }
 
+# A stock clock leaf whose sinks see more than the slew limit at SS is split into copies over compact groups.
+# In run 12 one fab_clk leaf drove 26 registers at its own place and 4 more 25 um away, which saw 101.5 ps of
+# slew at TT against 60; the clock tree stage splits only leaves wider than 60 um.
+source $scripts/clock_tree.tcl
+# Sinks split at the widest gap along the longer side until each group spans at most limit, so that a few
+# far sinks leave the leaf's main group without splitting it.
+proc split_at_gaps {sinks limit} {
+  if {[llength $sinks] < 2} { return [list $sinks] }
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $limit} { return [list $sinks] }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $sinks]
+  set cut 1
+  set widest -1
+  for {set index 1} {$index < [llength $sorted]} {incr index} {
+    set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted $index-1 $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $index
+    }
+  }
+  return [concat [split_at_gaps [lrange $sorted 0 $cut-1] $limit] [split_at_gaps [lrange $sorted $cut end] $limit]]
+}
+proc split_slow_leaves {slew_ps limit_um} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} continue
+    set worst 0.0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > $slew_ps} { lappend names [$inst getName] }
+  }
+  foreach name $names {
+    split_wide_leaves $name $limit_um split_at_gaps
+  }
+  puts "eco: [llength $names] stock clock leaves over $slew_ps ps at SS"
+}
+
 # repair on the routed layout
 release_lane_ports
 global_route -start_incremental
 if {$mode eq "func"} {
   report_clock_tree $reports/${stage}_clock_tree_before.txt ss {core_clk fab_clk}
+  split_slow_leaves 50 20
   balance_clock_leaves core_clk ss 45
   balance_clock_leaves fab_clk ss 45
   report_clock_tree $reports/${stage}_clock_tree_balanced.txt ss {core_clk fab_clk}
