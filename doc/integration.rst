@@ -6,15 +6,15 @@ Signal pins are on M5 along the north and south edges and on M4 along the west e
 The supply pins are the M8 and M9 straps of the power grid.
 Signals inside the block use M1 to M7 only.
 
-The figures in this document come from run 9 and are refreshed from the final run.
-The views of run 9 were written from a database whose netlist drives ``m_axis_tlast`` and ``s_axis_tready`` twice (project overview, section Status), so they serve to check the views and these notes, not for integration.
+The figures in this document come from run 12, ``make signoff`` from a clean checkout, and its views (project overview, table of targets).
+The block is not signed off: what stays open is listed under What was checked, at the end.
 
 Hand-off views
 --------------
 
 ``make views`` writes the hand-off set under ``build/views`` from the final database, one OpenROAD session a corner.
-Give the run's name on the command line (``make views RUN_NAME="run 11"``), so that the constraints name it.
-``make checks`` then times the block as a Liberty cell against the lane table of the same database (``make check-views``), and ``make integration-tables RUN_NAME="run 11"`` writes the tables of this document and the serializer's constraints from the views and the lane arrivals.
+Give the run's name on the command line (``make views RUN_NAME="run 12"``), so that the constraints name it.
+``make checks`` then times the block as a Liberty cell against the lane table of the same database (``make check-views``), and ``make integration-tables RUN_NAME="run 12"`` writes the tables of this document and the serializer's constraints from the views and the lane arrivals.
 
 .. list-table::
    :header-rows: 1
@@ -76,7 +76,7 @@ It has these arcs:
 Crossings are left out, as the constraints time them by a bound on the delay and not against a clock.
 Those are ``core_rst_n`` into ``fab_clk``, ``fab_rst_n`` into ``core_clk``, ``up_rst_n[i]`` into ``core_clk`` and the ``scan_in`` pins of the ``up_clk`` and ``fab_clk`` chains, which the functional constraints give to ``core_clk``.
 The model holds only the late delay of each arc, so hold at the top level is checked with the FF model.
-Its arcs take no account of the slew at the clock pin, which in run 9 puts each forwarded edge 0.7 to 1.7 ps early against its lane's data, compared with flat timing.
+Its arcs take no account of the slew at the clock pin, which in run 12 puts each forwarded edge 0.5 to 1.2 ps early against its lane's data, compared with flat timing.
 Scan shift has no timing model and is timed on the flat netlist.
 
 Clocks
@@ -151,22 +151,22 @@ Each is measured from the clock port, driven by the ``BUFx4_ASAP7_75t_L`` of the
 
 .. generated: means
 
-Written by scripts/integration_tables.py from the hand-off constraints of run 9.
+Written by scripts/integration_tables.py from the hand-off constraints of run 12.
 
 =====  ============  =======  =======  =======
 mode   clock         SS (ps)  TT (ps)  FF (ps)
 =====  ============  =======  =======  =======
-func   ``core_clk``  401.0    308.3    257.3
-func   ``fab_clk``   192.7    147.0    122.4
-func   ``up_clk_0``  175.5    132.6    109.2
-func   ``up_clk_1``  179.3    137.1    114.2
-func   ``up_clk_2``  171.6    129.7    106.6
-func   ``up_clk_3``  176.8    134.2    110.4
-func   ``up_clk_4``  151.0    114.0    93.3
-func   ``up_clk_5``  165.4    126.3    104.5
-func   ``up_clk_6``  147.7    111.5    91.2
-func   ``up_clk_7``  169.3    129.6    107.3
-shift  ``scan_clk``  482.9    353.9    278.4
+func   ``core_clk``  320.6    250.5    212.6
+func   ``fab_clk``   195.1    148.1    122.6
+func   ``up_clk_0``  166.6    125.4    102.6
+func   ``up_clk_1``  177.5    135.7    113.0
+func   ``up_clk_2``  165.8    124.7    102.0
+func   ``up_clk_3``  178.4    136.2    113.0
+func   ``up_clk_4``  156.3    118.4    97.3
+func   ``up_clk_5``  151.6    114.2    93.4
+func   ``up_clk_6``  161.0    122.5    101.0
+func   ``up_clk_7``  164.9    124.7    102.3
+shift  ``scan_clk``  651.0    466.9    359.7
 =====  ============  =======  =======  =======
 
 .. end generated
@@ -205,7 +205,7 @@ Centres are in um from the block's lower-left corner.
 
 .. generated: pins
 
-Written by scripts/integration_tables.py from the LEF abstract of run 9 (192 south-edge pins of a die of 227.34 x 175.5 um).
+Written by scripts/integration_tables.py from the LEF abstract of run 12 (192 south-edge pins of a die of 227.34 x 175.5 um).
 
 =====  ================  ====  =====  =======  ======
 order  pin               lane  layer  x (um)   y (um)
@@ -421,27 +421,27 @@ The serializer's capture flop must fit its own setup and hold, and any mismatch 
 
 .. generated: capture
 
-Written by scripts/integration_tables.py from the lane arrivals of run 9 (extracted timing, no derates).
+Written by scripts/integration_tables.py from the lane arrivals of run 12 (extracted timing, no derates).
 
 ====  ======  ======================  ======================  =================  ===============  ===========  ==============  ===========
 lane  corner  earliest pin (ps)       latest pin (ps)         tx_fclk rise (ps)  setup time (ps)  margin (ps)  hold time (ps)  margin (ps)
 ====  ======  ======================  ======================  =================  ===============  ===========  ==============  ===========
-0     SS      ``tx_data[13]`` 527.5   ``tx_data[12]`` 549.2   1058.5             509.3            +69.3        469.0           +29.0
-1     SS      ``tx_data[28]`` 530.0   ``tx_data[26]`` 545.8   1058.1             512.3            +72.3        471.9           +31.9
-2     SS      ``tx_data[32]`` 525.1   ``tx_valid[2]`` 547.2   1055.1             507.9            +67.9        470.0           +30.0
-3     SS      ``tx_data[52]`` 523.4   ``tx_valid[3]`` 545.8   1055.0             509.2            +69.2        468.4           +28.4
-4     SS      ``tx_data[72]`` 528.6   ``tx_valid[4]`` 556.0   1057.7             501.7            +61.7        471.0           +31.0
-5     SS      ``tx_data[84]`` 527.4   ``tx_data[83]`` 545.4   1058.5             513.1            +73.1        468.9           +28.9
-6     SS      ``tx_data[109]`` 527.0  ``tx_valid[6]`` 546.3   1055.7             509.4            +69.4        471.4           +31.4
-7     SS      ``tx_data[115]`` 531.4  ``tx_data[113]`` 554.8  1064.1             509.3            +69.3        467.3           +27.3
-0     FF      ``tx_data[13]`` 323.3   ``tx_valid[0]`` 331.3   836.2              504.9            +64.9        487.1           +47.1
-1     FF      ``tx_data[28]`` 324.2   ``tx_valid[1]`` 330.4   835.8              505.4            +65.4        488.4           +48.4
-2     FF      ``tx_data[32]`` 321.0   ``tx_valid[2]`` 331.1   833.2              502.1            +62.1        487.9           +47.9
-3     FF      ``tx_data[52]`` 319.5   ``tx_valid[3]`` 329.9   832.4              502.4            +62.4        487.1           +47.1
-4     FF      ``tx_data[72]`` 322.3   ``tx_valid[4]`` 334.9   834.3              499.3            +59.3        488.1           +48.1
-5     FF      ``tx_data[84]`` 321.6   ``tx_data[83]`` 327.0   833.6              506.6            +66.6        488.0           +48.0
-6     FF      ``tx_data[109]`` 320.2  ``tx_valid[6]`` 329.2   831.8              502.6            +62.6        488.3           +48.3
-7     FF      ``tx_data[121]`` 324.1  ``tx_data[113]`` 331.7  837.3              505.6            +65.6        486.8           +46.8
+0     SS      ``tx_data[4]`` 427.4    ``tx_data[0]`` 448.3    959.2              510.9            +70.9        468.2           +28.2
+1     SS      ``tx_data[20]`` 425.5   ``tx_data[29]`` 441.8   954.8              513.1            +73.1        470.7           +30.7
+2     SS      ``tx_data[44]`` 433.0   ``tx_data[47]`` 448.8   961.1              512.3            +72.3        471.9           +31.9
+3     SS      ``tx_data[52]`` 431.8   ``tx_data[59]`` 451.0   955.6              504.5            +64.5        476.3           +36.3
+4     SS      ``tx_data[67]`` 425.9   ``tx_data[72]`` 445.1   961.6              516.5            +76.5        464.3           +24.3
+5     SS      ``tx_data[82]`` 420.3   ``tx_data[81]`` 435.4   945.1              509.7            +69.7        475.3           +35.3
+6     SS      ``tx_data[99]`` 421.1   ``tx_data[96]`` 441.6   946.5              505.0            +65.0        474.6           +34.6
+7     SS      ``tx_data[119]`` 410.3  ``tx_data[113]`` 427.5  938.5              511.0            +71.0        471.8           +31.8
+0     FF      ``tx_data[15]`` 273.1   ``tx_valid[0]`` 281.0   792.0              510.9            +70.9        481.1           +41.1
+1     FF      ``tx_data[31]`` 271.5   ``tx_valid[1]`` 278.9   789.3              510.4            +70.4        482.2           +42.2
+2     FF      ``tx_data[44]`` 277.4   ``tx_valid[2]`` 283.8   794.9              511.1            +71.1        482.5           +42.5
+3     FF      ``tx_data[52]`` 274.6   ``tx_data[59]`` 281.6   790.4              508.8            +68.8        484.2           +44.2
+4     FF      ``tx_data[67]`` 271.1   ``tx_valid[4]`` 278.0   792.6              514.6            +74.6        478.4           +38.4
+5     FF      ``tx_data[95]`` 264.2   ``tx_valid[5]`` 270.4   780.2              509.8            +69.8        484.0           +44.0
+6     FF      ``tx_data[99]`` 266.4   ``tx_data[96]`` 273.5   782.9              509.4            +69.4        483.5           +43.5
+7     FF      ``tx_data[120]`` 259.1  ``tx_valid[7]`` 267.0   776.3              509.3            +69.3        482.8           +42.8
 ====  ======  ======================  ======================  =================  ===============  ===========  ==============  ===========
 
 .. end generated
@@ -457,27 +457,27 @@ The margin of the edge is the smaller of the two.
 
 .. generated: skew
 
-Written by scripts/integration_tables.py from the lane arrivals of run 9. The least margin is +12.6 ps at SS and +27.4 ps at FF.
+Written by scripts/integration_tables.py from the lane arrivals of run 12. The least margin is +19.1 ps at SS and +32.1 ps at FF.
 
 ====  ======  ===========  ===========  ====================  =====================  ===========
 lane  corner  spread (ps)  margin (ps)  edge after last (ps)  edge after first (ps)  margin (ps)
 ====  ======  ===========  ===========  ====================  =====================  ===========
-0     SS      21.7         +18.3        509.3                 531.0                  +29.0
-1     SS      15.8         +24.2        512.3                 528.1                  +31.9
-2     SS      22.2         +17.8        507.9                 530.0                  +30.0
-3     SS      22.4         +17.6        509.2                 531.6                  +28.4
-4     SS      27.4         +12.6        501.7                 529.0                  +31.0
-5     SS      18.0         +22.0        513.1                 531.1                  +28.9
-6     SS      19.3         +20.7        509.4                 528.6                  +31.4
-7     SS      23.4         +16.6        509.3                 532.7                  +27.3
-0     FF      8.0          +32.0        504.9                 512.9                  +47.1
-1     FF      6.2          +33.8        505.4                 511.6                  +48.4
-2     FF      10.0         +30.0        502.1                 512.1                  +47.9
-3     FF      10.4         +29.6        502.4                 512.9                  +47.1
-4     FF      12.6         +27.4        499.3                 511.9                  +48.1
-5     FF      5.4          +34.6        506.6                 512.0                  +48.0
-6     FF      9.1          +30.9        502.6                 511.7                  +48.3
-7     FF      7.6          +32.4        505.6                 513.2                  +46.8
+0     SS      20.9         +19.1        510.9                 531.8                  +28.2
+1     SS      16.2         +23.8        513.1                 529.3                  +30.7
+2     SS      15.8         +24.2        512.3                 528.1                  +31.9
+3     SS      19.2         +20.8        504.5                 523.7                  +36.3
+4     SS      19.2         +20.8        516.5                 535.7                  +24.3
+5     SS      15.1         +24.9        509.7                 524.7                  +35.3
+6     SS      20.4         +19.6        505.0                 525.4                  +34.6
+7     SS      17.2         +22.8        511.0                 528.2                  +31.8
+0     FF      7.9          +32.1        510.9                 518.9                  +41.1
+1     FF      7.4          +32.6        510.4                 517.8                  +42.2
+2     FF      6.4          +33.6        511.1                 517.5                  +42.5
+3     FF      6.9          +33.1        508.8                 515.8                  +44.2
+4     FF      6.9          +33.1        514.6                 521.6                  +38.4
+5     FF      6.2          +33.8        509.8                 516.0                  +44.0
+6     FF      7.1          +32.9        509.4                 516.5                  +43.5
+7     FF      7.9          +32.1        509.3                 517.2                  +42.8
 ====  ======  ===========  ===========  ====================  =====================  ===========
 
 .. end generated
@@ -521,7 +521,7 @@ The shift clock is 100 MHz, and the tester's inputs are budgeted at 2 ns from th
 
 .. generated: chains
 
-Written by scripts/integration_tables.py from the scan chains of run 9.
+Written by scripts/integration_tables.py from the scan chains of run 12.
 
 =====  ===============  ================  =====================  ======
 chain  input            output            registers              length
@@ -548,7 +548,7 @@ chain  input            output            registers              length
 
 .. end generated
 
-Shift-mode hold is not met in run 9 (-62.4 ps at SS on 65 endpoints), so shifting at 100 MHz is not signed off.
+Shift-mode hold is not met in run 12 (-4.3 ps at SS on one endpoint, an upstream data input), so shifting at 100 MHz is not signed off.
 
 Power
 -----
@@ -574,8 +574,8 @@ VSS   16     35, 85, 135, 185       12.5, 62.5, 112.5, 162.5  96
 .. end generated
 
 The static drop must stay at or below 3% of 0.7 V (21 mV) on each rail, and the block takes the whole budget.
-Run 9 measured 2.86% (20.0 mV) on VDD and 2.40% on VSS at 97.2 mW of workload power at TT.
-Both figures are estimates, because the SRAMs have typical views only (they add 28.4 mW).
+Run 12 measured 2.76% (19.3 mV) on VDD and 2.39% on VSS at 92.9 mW of workload power at TT.
+Both figures are estimates, because the SRAMs have typical views only (in run 12 they take 55.6 mW of the 92.9 mW).
 
 Keep-out
 --------
@@ -594,28 +594,37 @@ What was checked
 
    * - item
      - checked by
-     - run 9
+     - run 12
    * - lane window and skew at SS and FF, on extracted timing
      - ``make check-lanes``
      - pass, least margin in the lane skew table
    * - the timing model's lane figures against the extracted lane table, within 2 ps, timed as a cell with the functional hand-off constraints at SS and FF
      - ``make check-views``
-     - pass, 1.7 ps apart at most (SS)
+     - pass, 1.2 ps apart at most (SS)
    * - setup, both modes, every corner
      - sign-off
-     - pass (+14.6 ps at SS)
-   * - hold, functional mode
+     - pass (+3.9 ps at SS)
+   * - hold, functional mode, registers
      - sign-off
-     - -3.5 ps at FF on one scan input (open)
+     - pass (+10.4 ps at FF)
+   * - hold, functional mode, lane outputs against their forwarded clocks
+     - sign-off
+     - -1.1 ps at SS on one pin of lane 4 (open)
    * - hold, scan shift
      - sign-off
-     - -62.4 ps at SS (open)
+     - -4.3 ps at SS on one upstream data input (open)
+   * - slew and clock-pin slew
+     - sign-off
+     - 5 pins up to 0.329 ns at SS against 0.32, 4 clock pins up to 101.5 ps at TT against 60 (open)
    * - static drop and power
      - sign-off
      - pass, estimates (typical-only SRAM views)
    * - DRC and LVS of the GDS
      - sign-off
-     - pass
+     - LVS pass; DRC one marker of V0.M1.AUX.3 (open)
+   * - core_clk insertion and skew
+     - ``make check-clock``
+     - 396.3 ps and 90.1 ps at SS against 350 and 80 (open); 267.8 ps and 66.7 ps at FF
 
 Not checked: the abstract against the layout (its pins and straps are copied from the database), the timing model's input checks and north-edge arcs against flat timing, the shift-mode hand-off constraints beyond being read by OpenSTA, and the chip-level wires between block and serializer.
 Timing through the SRAMs, among it the north inputs' checks at the ingest register files, rests on typical-only views and is an estimate at SS and FF.

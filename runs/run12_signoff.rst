@@ -93,4 +93,34 @@ Own checks
     PASS slvt 9.2% of 103869 instances, limit 28%
     PASS utilization 53.6% against the 53% starting target (within 3 points)
     PASS four-state
-    PASS scan
+    PASS scan (17765 flops in 18 chains, 2898 shift cycles)
+
+``make signoff`` ended with "signoff exit 1, own checks exit 2": sign-off failed, and of the own checks only check-clock missed.
+
+Clock tree variant: gate copies of fewer leaves
+-----------------------------------------------
+
+Run 11's latest sinks sat behind a gate copy of six leaves (106 ps in one ICGx4).
+The clock tree stage was run once more on run 11's placement with each copy limited to 84 sinks (three leaves) instead of 168; everything else as at commit 1954e79.
+It gave 189 copies instead of 110, and at SS on placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copies of at most
+     - earliest (ps)
+     - mean (ps)
+     - latest (ps)
+     - skew (ps)
+   * - six leaves (1954e79)
+     - 350.7
+     - 389.1
+     - 414.4
+     - 63.7
+   * - three leaves
+     - 361.8
+     - 392.8
+     - 421.8 (an SRAM clock pin)
+     - 60.0
+
+The whole distribution stays where it was, so the gate copies are not what holds the insertion delay above 350 ps; the variant was not kept.

@@ -163,3 +163,14 @@ Overflow and DRC are given once the run reaches routing.
      - 102,960
      - 21,971
      - run11_signoff.rst, run11_clock_tree.rst, run11_shift_hold.rst, run11_placement.rst, run11_mutants.rst
+   * - 12
+     - 1114f8d to place, 84ada46 from the clock tree stage on (``make signoff``, clean clone)
+     - sign-off and own checks after both ECO rounds
+     - +3.9 (sign-off, SS)
+     - 0
+     - -1.1 (lane 4 output, SS); shift -4.3 (SS)
+     - 0
+     - 0 route, 1 DRC
+     - 103,857
+     - 21,856
+     - run12_signoff.rst, run12_eco_route.rst

@@ -5,58 +5,55 @@ It takes recorded video lines from the chip's network on a 128-bit AXI4-Stream, 
 Every lane keeps the last 2 KiB it sent and replays it when the link partner asks over its 4-bit upstream channel, which also carries tunneled I2C to a shadow copy of each emulated sensor's registers.
 The block is one flat level, `lanark_atx`, with 12 SRAM macros.
 
-![Placed design by unit with the SRAMs outlined and the core_clk trunk and H-tree, run 11](runs/run11_units.png)
+![Placed design by unit with the SRAMs outlined and the core_clk trunk and H-tree, run 12](runs/run12_units.png)
 
-The design is not signed off. Run 11, `make signoff` from a clean checkout with the hand-built `core_clk` tree, stopped in the ECO stage: detailed routing found a new pin without an access point (DRT-1231) in each of its three rounds, and the ECO's limit was three. Sign-off was then run on run 11's database before the ECO (the finishing stage's output), with the results below. No release has been made: the hand-off views have not been rebuilt from run 11.
+The design is not signed off. Run 12, `make signoff` from a clean checkout, ran every stage through the ECO and the hand-off views; sign-off gave `SIGNOFF FAIL` with 22 groups passing and five misses of a few picoseconds or pins, and the project's clock check misses its insertion and skew targets at SS. No release has been made.
 
 ## Targets and results
 
-Figures are from run 11 (commits e31dd71 to 90e87d7, clean clone, build started empty; runs/run11_signoff.rst): sign-off on the database before the ECO, and the project's own checks on the same database.
-Run 9 (runs/run09_signoff.rst) is given where run 11 has no figure.
+Figures are from run 12 (commit 84ada46 from the clock tree stage on, clean clone, build started empty; runs/run12_signoff.rst): sign-off, and the project's own checks on the same database.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lane throughput, lowest lane | 1000 words per 1000 cycles | 1000 | run 11, sign-off bench `test=workload` |
-| retransmission, request to first replayed word | 9 cycles at most | 6 | run 11, sign-off bench `test=replay` |
-| setup, functional mode, SS/TT/FF | 0 ps or better | -36.9 / +6.3 / +9.7 ps (4 endpoints at SS) | run 11 before the ECO, sign-off |
-| hold, functional mode, SS/TT/FF | 0 ps or better | -5.5 ps at FF on 13 endpoints; lane outputs -48.9 / -23.8 / -9.5 ps on 3 of lane 4's pins | run 11 before the ECO, sign-off |
-| hold, shift mode, SS/TT/FF | 0 ps or better | -79.0 / -32.9 / -26.5 ps (147, 99 and 63 endpoints), from input ports and scan inputs | run 11 before the ECO, sign-off |
-| lane window within a lane, SS and FF | 40 ps | 28.2 ps at most (lane 4, SS) | run 11 before the ECO, `make check-lanes` |
-| forwarded edge after data, SS and FF | 500 ± 60 ps | 504.3 to 541.1 ps at SS, 508.5 to 521.7 ps at FF | run 11 before the ECO, `make check-lanes` |
-| scan shift through every chain | 18 chains | pass, 17,765 flops, 2,898 shift cycles | run 11 before the ECO, `make check-scan` |
-| core_clk insertion delay | 350 ps | 402.0 ps at SS (missed), 272.0 ps at FF | run 11 before the ECO, `make check-clock` |
-| core_clk skew | 80 ps | 95.2 ps at SS (missed), 66.8 ps at FF | run 11 before the ECO, `make check-clock` |
-| clock-pin slew at TT | 60 ps | 105.7 ps on 4 of 17,765 pins, on a leaf of the stock fab_clk tree (missed) | run 11 before the ECO, sign-off |
-| port registers from their clock's mean | 50 ps | 36.5 ps core_clk, 38.7 ps fab_clk at SS | run 11 before the ECO, sign-off |
-| slew, SS | 320 ps | 311 pins over, worst 382.7 ps (missed) | run 11 before the ECO, sign-off |
-| SLVT share of instances | 28% at most | 9.3% of 102,972 | run 11 before the ECO, `make check-slvt` |
-| detailed-route markers | 0 | 28 (27 rect-only on M5 on the trunk's double-width wires, 1 corner spacing), no overflow | run 11 before the ECO, sign-off |
-| DRC and LVS | no error beyond a stock block's | 45 markers of width and bend rules on M4, M5 and M7 (missed); LVS pass | run 11 before the ECO, sign-off |
-| static IR drop per rail | 3% | 2.84% VDD, 2.39% VSS, fed at the bumps | run 11 before the ECO, sign-off (estimate: typical SRAM views) |
-| power, workload | | 93.0 mW at TT | run 11 before the ECO, sign-off (estimate) |
-| starting utilization | 53% | 53.6% over the core less the keep-out | run 11, `make check-utilization` |
-| outline | about 1.3:1, long side south | 227.34 x 175.5 um die (1.30:1) | run 11 |
-| die area | 40,000 um2 at most | 39,898 um2 | run 11, sign-off goals |
-| size | about 50,000 instances | 91,572 synthesized, 102,960 placed (`LUT_DEPTH` 8) | run 11 |
+| lane throughput, lowest lane | 1000 words per 1000 cycles | 1000 | run 12, sign-off bench `test=workload` |
+| retransmission, request to first replayed word | 9 cycles at most | 6 | run 12, sign-off bench `test=replay` |
+| setup, functional mode, SS/TT/FF | 0 ps or better | +3.9 / +24.0 / +29.1 ps | run 12, sign-off |
+| hold, functional mode, SS/TT/FF | 0 ps or better | registers +32.4 / +20.7 / +10.4 ps; lane outputs -1.1 / +13.2 / +21.7 ps (missed on one pin of lane 4 at SS) | run 12, sign-off |
+| hold, shift mode, SS/TT/FF | 0 ps or better | -4.3 / +5.7 / +9.9 ps (missed on one upstream data input at SS) | run 12, sign-off |
+| lane window within a lane, SS and FF | 40 ps | 20.9 ps at most (lane 0, SS) | run 12, `make check-lanes` |
+| forwarded edge after data, SS and FF | 500 ± 60 ps | 504.5 to 535.7 ps at SS, 508.8 to 521.6 ps at FF | run 12, `make check-lanes` |
+| timing model against the lane table | 2 ps | 1.2 ps at most | run 12, `make check-views` |
+| scan shift through every chain | 18 chains | pass, 17,765 flops, 2,898 shift cycles | run 12, `make check-scan` |
+| core_clk insertion delay | 350 ps | 396.3 ps at SS (missed), 267.8 ps at FF | run 12, `make check-clock` |
+| core_clk skew | 80 ps | 90.1 ps at SS (missed), 66.7 ps at FF | run 12, `make check-clock` |
+| clock-pin slew at TT | 60 ps | 101.5 ps on 4 of 17,765 pins, on one leaf of the stock `fab_clk` tree (missed) | run 12, sign-off |
+| port registers from their clock's mean | 50 ps | 31.0 ps core_clk, 36.7 ps fab_clk at SS | run 12, sign-off |
+| slew, SS | 320 ps | 5 pins over, worst 329.0 ps (missed) | run 12, sign-off |
+| SLVT share of instances | 28% at most | 9.2% of 103,869 | run 12, `make check-slvt` |
+| detailed-route markers | 0 | 0, no overflow | run 12, sign-off |
+| DRC and LVS | no error beyond a stock block's | 1 marker of V0.M1.AUX.3 (missed); LVS pass | run 12, sign-off |
+| static IR drop per rail | 3% | 2.76% VDD, 2.39% VSS, fed at the bumps | run 12, sign-off (estimate: typical SRAM views) |
+| power, workload | | 92.9 mW at TT | run 12, sign-off (estimate) |
+| starting utilization | 53% | 53.6% over the core less the keep-out | run 12, `make check-utilization` |
+| outline | about 1.3:1, long side south | 227.34 x 175.5 um die (1.30:1) | run 12 |
+| die area | 40,000 um2 at most | 39,898 um2 | run 12, sign-off goals |
+| size | about 50,000 instances | 91,572 synthesized, 103,857 placed (`LUT_DEPTH` 8) | run 12 |
 | CI time | 20 minutes | 13 minutes (784 s) | `bash .ci/run` from a clean clone of 0cd74c8, empty HOME |
 
 ## Status
 
-Closed: the specification and interface documents, the design review, the Murphi models of retransmission, the reference model, the RTL of every unit at full size, the self-checking bench (every run passes; coverage 100% of lines and branches; 28 of 30 and 18 of 20 mutants caught by the design's own bench, 19 of 20 with the test-mode run), the constraints of both modes, every flow stage from synthesis to the ECO and the hand-off view scripts, and the project's own check scripts.
-The netlist fault of run 9 (two drivers on `m_axis_tlast` and `s_axis_tready`) is gone: structure, equivalence and the RTL comparison pass on run 11.
-Shift-mode timing in the flow now matches sign-off's (runs/run11_shift_hold.rst), and the `scan_clk` balance aims at each domain's shift-mode partners.
+Closed: the specification and interface documents, the design review, the Murphi models of retransmission, the reference model, the RTL of every unit at full size, the self-checking bench (every run passes; coverage 100% of lines and branches; 28 of 30 and 18 of 20 mutants caught by the design's own bench, 19 of 20 with the test-mode run), the constraints of both modes, every flow stage from synthesis through the ECO to the hand-off views, the integration notes (doc/integration.rst, tables from run 12), and the project's own check scripts.
+Since run 11: the ECO's detailed route no longer stops on pins without access point (runs/run12_eco_route.rst); the trunk's rule keeps double spacing only, which removed the 44 width-rule markers and the 27 rect-only route markers; each lane's output registers and forwarded clock hang on one tap and one gate.
 
-Open, each with its figure in `signoff/pending`:
+Open, each with its figure in `signoff/pending` or below:
 
-- The ECO stage of run 11 stopped on DRT-1231 after three rounds; the limit is now eight (commit 52b5386), not yet run through. Every figure marked "before the ECO" is from a database that the ECO's functional and shift rounds would still repair: setup, functional hold, output hold, shift hold and slew.
-- The `core_clk` tree misses its insertion delay at SS (402.0 ps against 350) and its skew at SS (95.2 ps against 80); both pass at FF. Three structures were built and measured (runs/run11_clock_tree.rst); the best, an inverter trunk and H-tree with gate copies, took the latest sink 87 ps earlier and the skew 27 ps lower than run 9's stock tree. What limits it is about 30 ps a level over 320 um of wire and gate copies over wide groups of leaves, up to 106 ps in one gate.
-- DRC finds 45 markers of the kit's width rules on M4, M5 and M7 (a width may not be an even multiple of the minimum), and the router 27 rect-only markers on M5, on or near the double-width wires that the trunk's rule asks for. The rule now keeps double spacing with the default width; the clock tree stage ran with it on run 11's placement (core_clk 354.7 to 418.4 ps, skew 63.7 ps at SS on placement parasitics), but nothing was routed with it.
-- Clock-pin slew at TT misses on 4 pins of one leaf of the stock `fab_clk` tree (105.7 ps).
-- Shift-mode hold misses by up to 79 ps from input ports and scan inputs into the first registers of their domains, which the ECO's shift round would repair; the register-to-register misses of run 9 are gone.
+- Four sign-off misses of run 12 have fixes committed after it and not yet run through a full `make signoff`: lane 4's output hold (-1.1 ps at SS; the ECO's leaf balance weakened the lane's output leaf, efa12fe), shift-mode hold on one upstream data input (-4.3 ps at SS; hold margin 25 ps in the ECO's shift round, a3b2cfe), 5 slew pins (up to 0.329 ns; slew repaired 20% inside the limit in both ECO rounds, a3b2cfe), and 4 clock pins of one stock `fab_clk` leaf at TT (101.5 ps; the ECO splits such leaves, a8814c2).
+- DRC finds one marker of V0.M1.AUX.3 at the edge of an OR2x2 cell, under two M1-to-M2 vias of one net on one pin; run 11 had one at another place. Detailed routing may use M1 for signals and does not read the kit's deck. Not fixed.
+- The `core_clk` tree misses its insertion delay at SS (396.3 ps against 350) and its skew at SS (90.1 ps against 80); both pass at FF. Three structures were built and measured (runs/run11_clock_tree.rst); a variant with gate copies of at most three leaves instead of six kept the mean (392.8 against 389.1 ps at SS on run 11's placement, placement parasitics) and put the latest sink later (421.8 against 414.4 ps; runs/run12_signoff.rst). What limits it is about 30 ps a level over 320 um of wire from the pin to the taps.
 
 Three mutants survive the bench (runs/run11_mutants.rst): a lane gate's test enable, which changes nothing at the ports once a reset has acted; the first stage of one upstream reset synchronizer, which the clear handshake hides; and a replay row limit that the table depth of 8 cannot reach.
 The size is about twice the requirement's estimate of 50,000 instances, although the table depth is at the smallest value accepted; run 1 gives the reason.
-`make signoff` takes about three hours; placement now takes about four minutes on 4 threads (runs/run11_placement.rst).
+`make signoff` takes about three hours; detailed routing 34 minutes and the ECO's two rounds about an hour (runs/run12_signoff.rst).
 
 ## RTL freeze
 
@@ -82,7 +79,7 @@ The test command is `bash .ci/run`. It runs `make ci`: sign-off's function check
 | `make early` | `signoff run --early` on the placed database |
 | `make checks` | the project's own checks (clock tree, lane skew, SLVT share, utilization, four-state simulation, scan shift, timing model against the lane table) |
 | `make integration-tables` | the generated tables of the integration notes and the serializer constraints, from the views (`RUN_NAME="run N"`) |
-| `make picture` | the unit map of the placed design with the `core_clk` trunk (runs/run11_units.png) |
+| `make picture` | the unit map of the placed design with the `core_clk` trunk (runs/run12_units.png) |
 | `make views` | clock trees, routing, GDS, ECO and the hand-off views under `build/flow` and `build/views` |
 | `make signoff` | everything from a clean checkout, then sign-off and the own checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make power-sources` | the bump feed points for sign-off's drop analysis, from the floorplan database |
