@@ -7,7 +7,9 @@ The block is one flat level, `lanark_atx`, with 12 SRAM macros.
 
 ![Placed design by unit with the SRAMs outlined and the core_clk trunk and H-tree, run 12](runs/run12_units.png)
 
-The design is not signed off. Run 12, `make signoff` from a clean checkout, ran every stage through the ECO and the hand-off views; sign-off gave `SIGNOFF FAIL` with 22 groups passing and five misses of a few picoseconds or pins, and the project's clock check misses its insertion and skew targets at SS. No release has been made.
+The design is not signed off. Run 12, `make signoff` from a clean checkout, ran every stage through the ECO and the hand-off views; sign-off gave `SIGNOFF FAIL` with 22 groups passing and five misses of a few picoseconds or pins, and the project's clock check misses its insertion and skew targets at SS.
+
+**Release 1.0** is run 12's database and its views (`make views`; build at commit 84ada46, documents and integration tables at commit e5f234f), released not signed off: `signoff run --release` on it gives `SIGNOFF FAIL` with 24 groups passing and electrical, slack, clocks and drc failing (runs/run12_release.rst). Closed and open items are listed under Status.
 
 ## Targets and results
 
