@@ -252,8 +252,9 @@ if {$mode eq "func"} {
   set_case_analysis 1 [get_ports {scan_en test_mode}]
   # The upstream data inputs are timed in shift mode from the mean core_clk arrival, which the flow takes
   # from another register than sign-off: after run 11's ECO the flow read +10.2 ps where sign-off read -8.2 ps
-  # (up_data[1]), so the shift round repairs hold to 25 ps.
-  repair_timing -hold -hold_margin 25 -max_buffer_percent 5
+  # (up_data[1]). A margin of 25 ps put 13,715 endpoints under it in run 13 and stopped at the buffer limit
+  # (RSZ-0060), because most scan-input paths lie between 10 and 25 ps, so the margin stays at 10 ps.
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 }
 
 # Unchanged cells are locked while legalizing, so that only new and resized cells move.
