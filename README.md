@@ -42,6 +42,31 @@ Figures are from run 12 (commit 84ada46 from the clock tree stage on, clean clon
 | size | about 50,000 instances | 91,572 synthesized, 103,857 placed (`LUT_DEPTH` 8) | run 12 |
 | CI time | 20 minutes | 13 minutes (770 s) | `bash .ci/run` from a clean clone of b0ffc50, empty HOME |
 
+## Per-lane skew, run 12
+
+Extracted data-to-clock figures of the eight lanes at SS and FF (late analysis without derates, both transitions of the 17 data and valid pins): the spread within a lane against 40 ps, and the rising edge of `tx_fclk[i]` after the lane's last and first pins against 500 ± 60 ps.
+The table is copied from doc/integration.rst, where scripts/integration_tables.py wrote it from run 12's lane arrivals (`make check-lanes`, then `make integration-tables RUN_NAME="run 12"`).
+Every lane is within budget here; the least margins are +19.1 ps at SS and +32.1 ps at FF. Sign-off's output checks, which add the 5% derates and the clock uncertainty, find lane 4's output hold 1.1 ps short at SS on one pin (see Status).
+
+| lane | corner | spread (ps) | margin to 40 ps | edge after last pin (ps) | edge after first pin (ps) | margin to 440 and 560 ps |
+|---|---|---|---|---|---|---|
+| 0 | SS | 20.9 | +19.1 | 510.9 | 531.8 | +28.2 |
+| 1 | SS | 16.2 | +23.8 | 513.1 | 529.3 | +30.7 |
+| 2 | SS | 15.8 | +24.2 | 512.3 | 528.1 | +31.9 |
+| 3 | SS | 19.2 | +20.8 | 504.5 | 523.7 | +36.3 |
+| 4 | SS | 19.2 | +20.8 | 516.5 | 535.7 | +24.3 |
+| 5 | SS | 15.1 | +24.9 | 509.7 | 524.7 | +35.3 |
+| 6 | SS | 20.4 | +19.6 | 505.0 | 525.4 | +34.6 |
+| 7 | SS | 17.2 | +22.8 | 511.0 | 528.2 | +31.8 |
+| 0 | FF | 7.9 | +32.1 | 510.9 | 518.9 | +41.1 |
+| 1 | FF | 7.4 | +32.6 | 510.4 | 517.8 | +42.2 |
+| 2 | FF | 6.4 | +33.6 | 511.1 | 517.5 | +42.5 |
+| 3 | FF | 6.9 | +33.1 | 508.8 | 515.8 | +44.2 |
+| 4 | FF | 6.9 | +33.1 | 514.6 | 521.6 | +38.4 |
+| 5 | FF | 6.2 | +33.8 | 509.8 | 516.0 | +44.0 |
+| 6 | FF | 7.1 | +32.9 | 509.4 | 516.5 | +43.5 |
+| 7 | FF | 7.9 | +32.1 | 509.3 | 517.2 | +42.8 |
+
 ## Status
 
 Closed: the specification and interface documents, the design review, the Murphi models of retransmission, the reference model, the RTL of every unit at full size, the self-checking bench (every run passes; coverage 100% of lines and branches; 28 of 30 and 18 of 20 mutants caught by the design's own bench, 19 of 20 with the test-mode run), the constraints of both modes, every flow stage from synthesis through the ECO to the hand-off views, the integration notes (doc/integration.rst, tables from run 12), and the project's own check scripts.
