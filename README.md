@@ -40,7 +40,7 @@ Figures are from run 12 (commit 84ada46 from the clock tree stage on, clean clon
 | outline | about 1.3:1, long side south | 227.34 x 175.5 um die (1.30:1) | run 12 |
 | die area | 40,000 um2 at most | 39,898 um2 | run 12, sign-off goals |
 | size | about 50,000 instances | 91,572 synthesized, 103,857 placed (`LUT_DEPTH` 8) | run 12 |
-| CI time | 20 minutes | 13 minutes (770 s) | `bash .ci/run` from a clean clone of b0ffc50, empty HOME |
+| CI time | 20 minutes | 13 minutes (783 s) | `bash .ci/run` from a clean clone of 84c7250, empty HOME |
 
 ## Per-lane skew, run 12
 
