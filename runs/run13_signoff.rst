@@ -56,3 +56,22 @@ With a hold margin of 25 ps, 13,715 endpoints lay under the margin, and hold rep
 
 ``make signoff`` stopped there.
 The margin went back to 10 ps (commit 7dc3500).
+
+Shift round at 10 ps, views and sign-off
+----------------------------------------
+
+The shift round was then run by hand on run 13's database after its functional round, with ``eco.tcl`` at 7dc3500 (margin 10 ps): 315 cells added, one detailed route, flow's shift-mode hold +10.5 ps.
+The views were written corner by corner as ``make views`` does, and ``signoff run signoff/lanark_atx.toml -j 8`` ran in its own folder with the pending list of run 12.
+These steps follow the flow's scripts but are not a ``make signoff`` from a clean checkout.
+
+.. code-block:: text
+
+    FAIL  electrical   fail slew/func/SS: 6 pins over; worst u_cfg_ctrl.cmd_read$_SDFFE_PN0P_/SI 0.3605 ns (at most 0.32), wire9782/A 0.3462 ns
+    FAIL  slack        fail setup/func/SS: -0.03355 ns, u_lane_0.u_gearbox.read_select[0]$_SDFFE_PN1P_/QN to u_lane_0.u_packetizer.pkt_word[15]$_SDFFE_PN0P_/D; 12 of 36510 endpoints miss
+    FAIL  drc          fail pending/rule/*: nothing fails under the pending row lanark_atx:drc:rule/*: remove the row
+    PASS  clocks       37 of 37 items passed
+
+Against run 12: lane 4's output hold, shift-mode hold, functional hold and clock-pin slew pass, and DRC finds no marker (the V0.M1.AUX.3 marker of runs 11 and 12 does not recur); setup misses by 33.6 ps at SS on 12 endpoints, the path that the flow's timing showed after the functional round, and 6 pins are over the slew limit, up to 0.3605 ns, on nets that the ECO routed again, although slew was repaired 20% inside the limit.
+The routing and record groups had not reported when this record was written, and the own checks were not run on run 13.
+Run 12 stays the released database: its misses are smaller, and it is the output of one ``make signoff``.
+What both runs show is that the ECO's result after its own detailed route is not timed and repaired again; a round that reads its routed parasitics and repairs setup, hold and slew once more is the next step.

@@ -174,3 +174,14 @@ Overflow and DRC are given once the run reaches routing.
      - 103,857
      - 21,856
      - run12_signoff.rst, run12_eco_route.rst
+   * - 13
+     - a3b2cfe to the finishing stage, a8814c2 for the ECO's functional round, 7dc3500 for its shift round by hand (``make signoff`` stopped in the shift round)
+     - sign-off after both ECO rounds; own checks not run
+     - -33.6 (sign-off, SS, 12 endpoints)
+     - -88.3
+     - all pass
+     - 0
+     - 0 DRC
+     - 
+     - 
+     - run13_signoff.rst

@@ -74,7 +74,7 @@ Since run 11: the ECO's detailed route no longer stops on pins without access po
 
 Open, each with its figure in `signoff/pending` or below:
 
-- Four sign-off misses of run 12: lane 4's output hold (-1.1 ps at SS, one pin), shift-mode hold on one upstream data input (-4.3 ps at SS), 5 slew pins (up to 0.329 ns) and 4 clock pins of one stock `fab_clk` leaf at TT (101.5 ps). Run 13 carried fixes for all four (runs/run13_signoff.rst) and did not reach sign-off through `make signoff`: its ECO's functional round, with slew repaired 20% inside the limit, added 924 cells and came out of its detailed route 32.8 ps short of setup at SS in the flow's own timing, and its shift round, with a hold margin of 25 ps, stopped at the buffer limit (RSZ-0060). The shift margin is back at 10 ps (7dc3500); the leaf-size and leaf-split fixes (efa12fe, a8814c2) and the slew margin stay in the ECO script and are not signed off. The ECO repairs on estimated parasitics and does not time its routed result again, which is what a next step has to add.
+- Four sign-off misses of run 12: lane 4's output hold (-1.1 ps at SS, one pin), shift-mode hold on one upstream data input (-4.3 ps at SS), 5 slew pins (up to 0.329 ns) and 4 clock pins of one stock `fab_clk` leaf at TT (101.5 ps). Run 13 carried fixes for all four (runs/run13_signoff.rst) and did not reach sign-off through `make signoff`: its ECO's functional round, with slew repaired 20% inside the limit, added 924 cells and came out of its detailed route 32.8 ps short of setup at SS in the flow's own timing, and its shift round, with a hold margin of 25 ps, stopped at the buffer limit (RSZ-0060). With the shift round run again by hand at 10 ps (7dc3500), sign-off on run 13 passed clocks, every hold check and DRC, and missed setup by 33.6 ps at SS on 12 endpoints and slew on 6 pins (0.3605 ns); run 12 stays the released database. The leaf-size and leaf-split fixes (efa12fe, a8814c2) and the slew margin stay in the ECO script. The ECO repairs on estimated parasitics and does not time its routed result again, which is what a next step has to add.
 - DRC finds one marker of V0.M1.AUX.3 at the edge of an OR2x2 cell, under two M1-to-M2 vias of one net on one pin; run 11 had one at another place. Detailed routing may use M1 for signals and does not read the kit's deck. Not fixed.
 - The `core_clk` tree misses its insertion delay at SS (396.3 ps against 350) and its skew at SS (90.1 ps against 80); both pass at FF. Three structures were built and measured (runs/run11_clock_tree.rst); a variant with gate copies of at most three leaves instead of six kept the mean (392.8 against 389.1 ps at SS on run 11's placement, placement parasitics) and put the latest sink later (421.8 against 414.4 ps; runs/run12_signoff.rst). What limits it is about 30 ps a level over 320 um of wire from the pin to the taps.
 
