@@ -5,9 +5,13 @@ set kit $::env(FLOW_HOME)/platforms/asap7
 set reports $flow_dir/reports
 file mkdir $reports
 
-# one round a mode: the functional round repairs slew, setup and hold, the shift round hold alone,
-# because the two modes' constraints cannot be read into one session
+# Three rounds, each on the layout and extraction that the one before wrote: the functional round balances
+# the clock leaves and repairs slew, setup and hold; the settling round repairs them again on the functional
+# round's own extraction; the shift round repairs hold alone, because the two modes' constraints cannot be
+# read into one session.
 set mode $::env(ECO_MODE)
+if {$mode ni {func settle shift}} { error "eco: unknown round $mode" }
+set constraints [expr {$mode eq "shift" ? "shift" : "func"}]
 set stage eco_$mode
 
 read_db $flow_dir/6_final.odb
@@ -49,7 +53,7 @@ proc read_gate_corners {corners folder} {
 }
 read_gate_corners {ss ff} $flow_dir/liberty
 set ::clock_tree_built 1
-read_sdc $project_root/constraints/lanark_atx.$mode.sdc
+read_sdc $project_root/constraints/lanark_atx.$constraints.sdc
 set_propagated_clock [all_clocks]
 source $kit/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
@@ -229,6 +233,71 @@ proc split_slow_leaves {slew_ps limit_um} {
   puts "eco: [llength $names] stock clock leaves over $slew_ps ps at SS"
 }
 
+# Drivers of nets whose pins see more than target_ps of slew on the extracted layout take the next larger
+# size of their cell that brings every pin of the net within it, or else the size that comes nearest. A size
+# change keeps each net's extracted parasitics, while repair_design measures a net with its own wire
+# estimate and times the nets that it adds without wire: in the settling trial on run 13's database it found
+# 7 slew violations on the extraction and changed nothing.
+proc net_worst_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin ne "NULL" && $pin ne ""} { set worst [expr {max($worst, [get_property $pin slew_max])}] }
+  }
+  return $worst
+}
+proc size_up_slew_drivers {target_ps} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || [$driver isDoNotTouch] || [[$driver getMaster] isBlock]} continue
+    # registers and clock gates keep their size, and so do the lanes' output stages, whose clock-to-output
+    # the lanes' skew rests on
+    if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} [[$driver getMaster] getName]]} continue
+    if {[regexp {^u_lane_\d\.u_output\.} [$driver getName]]} continue
+    if {[net_worst_slew $net] <= $target_ps} continue
+    lappend names [list [$driver getName] $net]
+  }
+  set resized 0
+  set left 0
+  foreach item $names {
+    lassign $item name net
+    set inst [[ord::get_db_block] findInst $name]
+    set original [[$inst getMaster] getName]
+    if {![regexp {^(.+)x([0-9]+f?)_ASAP7_75t_([A-Z]+)$} $original -> family size flavour]} {
+      incr left
+      continue
+    }
+    set candidates {}
+    foreach cell [get_lib_cells */${family}x*_ASAP7_75t_$flavour] {
+      set master [get_name $cell]
+      if {[string match *x*p*_ASAP7* $master] || [dict exists $candidates $master]} continue
+      dict set candidates $master [get_property $cell area]
+    }
+    set area [dict get $candidates $original]
+    set best $original
+    set best_slew [net_worst_slew $net]
+    foreach {master size} [lsort -real -stride 2 -index 1 $candidates] {
+      if {$size <= $area} continue
+      replace_cell [sta::find_instance $name] [lindex [get_lib_cells */$master] 0]
+      set slew [net_worst_slew $net]
+      if {$slew < $best_slew} {
+        set best $master
+        set best_slew $slew
+      }
+      if {$slew <= $target_ps} break
+    }
+    replace_cell [sta::find_instance $name] [lindex [get_lib_cells */$best] 0]
+    if {$best ne $original} { incr resized }
+    if {$best_slew > $target_ps} { incr left }
+  }
+  puts "eco: [llength $names] nets over [format %.0f $target_ps] ps of slew, $resized drivers resized, $left still over"
+}
+
 # repair on the routed layout
 release_lane_ports
 global_route -start_incremental
@@ -239,16 +308,33 @@ if {$mode eq "func"} {
   balance_clock_leaves fab_clk ss 45
   report_clock_tree $reports/${stage}_clock_tree_balanced.txt ss {core_clk fab_clk}
   # the test pins' nets too, which their case analysis hides from repair
-  # Slew is repaired to 20% inside the limit: after run 11's ECO, nets that the ECO routed again came out up
-  # to 11% over it at SS (0.356 ns against 0.32), in the flow's timing as in sign-off's.
+  # Slew is repaired to the limit here and to 10% inside it in the settling round: a margin of 20% in run 13
+  # added 450 buffers where run 12 added 107 without one, and their nets, timed without wire, came out of the
+  # route 32.8 ps short of setup and up to 13% over the slew limit (run 12: +4.1 ps, 3% over).
   unset_case_analysis [get_ports {scan_en test_mode scan_clk}]
-  repair_design -slew_margin 20 -cap_margin 20
+  repair_design
   set_case_analysis 0 [get_ports {scan_en test_mode scan_clk}]
   repair_timing -setup -repair_tns 100 -max_passes 10
   repair_timing -hold -hold_margin 15 -max_buffer_percent 5
+} elseif {$mode eq "settle"} {
+  # The repairs time the nets that they change without wire (EST-0027): in run 13 the functional round read
+  # no setup violation before its route and -32.8 ps at SS after it, on a slew buffer whose new net came out
+  # with 170 ps of slew, and sign-off found 6 slew pins on nets of that round's buffers. This round starts
+  # from the functional round's extraction, where those nets have their routed wires, and changes far fewer.
+  # Sizes first, 10% inside the Liberty's 320 ps, since they keep the extraction valid.
+  unset_case_analysis [get_ports {scan_en test_mode scan_clk}]
+  size_up_slew_drivers 288
+  size_up_slew_drivers 288
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports {scan_en test_mode scan_clk}]
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
+  # The functional round's margin of 15 ps stands on estimates; here a margin of 10 ps on the extraction
+  # (in the settling trial, 79 endpoints lay between 10.5 and 15 ps and took 82 buffers at 15).
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 } else {
   unset_case_analysis [get_ports {scan_en test_mode}]
-  repair_design -slew_margin 20 -cap_margin 20
+  size_up_slew_drivers 288
+  repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 1 [get_ports {scan_en test_mode}]
   # The upstream data inputs are timed in shift mode from the mean core_clk arrival, which the flow takes
   # from another register than sign-off: after run 11's ECO the flow read +10.2 ps where sign-off read -8.2 ps
@@ -426,7 +512,7 @@ check_placement -verbose
 
 write_final $flow_dir
 write_parasitics $flow_dir
-if {$mode eq "func"} {
+if {$mode ne "shift"} {
   report_extracted $stage
 } else {
   read_spef -corner ss $flow_dir/6_final.spef
