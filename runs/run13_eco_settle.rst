@@ -72,7 +72,13 @@ Figures are the flow's timing on each database's own extraction (setup at SS, ho
      - +9.0
      - +14.5
      - +15.0
+   * - after a second settling round at 9d64b43
+     - +8.7
+     - +9.2
+     - +14.5
+     - +15.0
 
-Run 13's sign-off read -33.6 ps on the same database, as the flow did.
+The second round ran the committed script (9d64b43) on the first trial's database: the driver sizing found 4 nets over 288 ps and resized their 4 drivers, ``repair_design`` then found 3 violations within its 10% margin and changed nothing, and setup repair resized one cell; the round added no cell and routed 4,190 nets again, nearly all of them unchanged nets with a wire end on a routing-cell line over a pin.
+Run 13's sign-off read -33.6 ps on run 13's database, as the flow did.
 In a separate session on run 13's database, the driver sizing found 7 nets over 288 ps and resized all 7 drivers, after which no pin was over 320 ps (21 s).
 Sign-off was not run on the trial's database; the full run that carries the round is run 14.
