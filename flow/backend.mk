@@ -49,7 +49,7 @@ finish: route
 eco: finish
 	@if $(PYTHON) flow/stamp.py fresh $(stamps)/eco --outputs $(final_outputs) \
 		--settings ROUTE_THREADS=$(ROUTE_THREADS) --inputs $(eco_inputs); then echo "eco: up to date"; else \
-		for mode in func settle shift; do \
+		for mode in func settle shift trim; do \
 			ECO_MODE=$$mode $(call stage_run,$(ROUTE_THREADS)) flow/scripts/eco.tcl > $(flow_dir)/reports/eco_$$mode.log 2>&1 || { tail -40 $(flow_dir)/reports/eco_$$mode.log; exit 1; } ; \
 		done && \
 		$(PYTHON) flow/stamp.py record $(stamps)/eco --settings ROUTE_THREADS=$(ROUTE_THREADS) --inputs $(eco_inputs); fi

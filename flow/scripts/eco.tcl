@@ -5,12 +5,13 @@ set kit $::env(FLOW_HOME)/platforms/asap7
 set reports $flow_dir/reports
 file mkdir $reports
 
-# Three rounds, each on the layout and extraction that the one before wrote: the functional round balances
+# Four rounds, each on the layout and extraction that the one before wrote: the functional round balances
 # the clock leaves and repairs slew, setup and hold; the settling round repairs them again on the functional
 # round's own extraction; the shift round repairs hold alone, because the two modes' constraints cannot be
-# read into one session.
+# read into one session; the trimming round sizes cells against what the shift round's hold buffers cost
+# the functional mode.
 set mode $::env(ECO_MODE)
-if {$mode ni {func settle shift}} { error "eco: unknown round $mode" }
+if {$mode ni {func settle shift trim}} { error "eco: unknown round $mode" }
 set constraints [expr {$mode eq "shift" ? "shift" : "func"}]
 set stage eco_$mode
 
@@ -331,6 +332,27 @@ if {$mode eq "func"} {
   # The functional round's margin of 15 ps stands on estimates; here a margin of 10 ps on the extraction
   # (in the settling trial, 79 endpoints lay between 10.5 and 15 ps and took 82 buffers at 15).
   repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+} elseif {$mode eq "trim"} {
+  # The shift round repairs hold without the functional mode's setup: in run 14 it put three hold buffers
+  # between s_axis_tdest[0] and its port buffer, ahead of a fab_clk register's path, which then missed setup
+  # by 15.6 ps at SS in sign-off. This round changes sizes and threshold flavours only, which keep the
+  # extraction valid, and leaves every hold buffer as it is, so that shift-mode hold keeps its buffers.
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[string match hold* [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  unset_case_analysis [get_ports {scan_en test_mode scan_clk}]
+  size_up_slew_drivers 288
+  size_up_slew_drivers 288
+  set_case_analysis 0 [get_ports {scan_en test_mode scan_clk}]
+  repair_timing -setup -setup_margin 5 -skip_buffering -skip_buffer_removal -skip_gate_cloning -repair_tns 100 \
+    -max_passes 10
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
 } else {
   unset_case_analysis [get_ports {scan_en test_mode}]
   size_up_slew_drivers 288
