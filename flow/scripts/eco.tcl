@@ -256,9 +256,11 @@ proc size_up_slew_drivers {target_ps} {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
     if {$driver eq "" || [$driver isDoNotTouch] || [[$driver getMaster] isBlock]} continue
-    # registers and clock gates keep their size, and so do the lanes' output stages, whose clock-to-output
-    # the lanes' skew rests on
-    if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} [[$driver getMaster] getName]]} continue
+    # Clock gates and latches keep their size, and so do the lanes' output stages, whose clock-to-output the
+    # lanes' skew rests on. Registers are sized too: run 14's three slew pins at sign-off (up to 0.3313 ns)
+    # were on nets driven by SDFHx1 outputs in u_cfg_ctrl, which repair_design, judging by its own wire
+    # estimate, left alone.
+    if {[regexp {^(DHL|DLL|ICG)} [[$driver getMaster] getName]]} continue
     if {[regexp {^u_lane_\d\.u_output\.} [$driver getName]]} continue
     if {[net_worst_slew $net] <= $target_ps} continue
     lappend names [list [$driver getName] $net]
