@@ -185,3 +185,14 @@ Overflow and DRC are given once the run reaches routing.
      - 
      - 
      - run13_signoff.rst
+   * - 14
+     - 9c46208 to the finishing stage, 58988d4 from the ECO on (``make signoff``, clean clone)
+     - sign-off and own checks after the ECO's functional, settling and shift rounds
+     - -15.6 (sign-off, SS, on 2 fab_clk input paths; outputs +11.0)
+     - -28.0 (the 2 fab_clk endpoints)
+     - all pass
+     - 0
+     - 0 route, 0 DRC
+     - 103,940
+     - 21,863
+     - run14_signoff.rst, run13_eco_settle.rst
