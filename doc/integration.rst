@@ -151,22 +151,22 @@ Each is measured from the clock port, driven by the ``BUFx4_ASAP7_75t_L`` of the
 
 .. generated: means
 
-Written by scripts/integration_tables.py from the hand-off constraints of run 12.
+Written by scripts/integration_tables.py from the hand-off constraints of run 15.
 
 =====  ============  =======  =======  =======
 mode   clock         SS (ps)  TT (ps)  FF (ps)
 =====  ============  =======  =======  =======
-func   ``core_clk``  320.6    250.5    212.6
-func   ``fab_clk``   195.1    148.1    122.6
-func   ``up_clk_0``  166.6    125.4    102.6
-func   ``up_clk_1``  177.5    135.7    113.0
-func   ``up_clk_2``  165.8    124.7    102.0
-func   ``up_clk_3``  178.4    136.2    113.0
-func   ``up_clk_4``  156.3    118.4    97.3
+func   ``core_clk``  320.6    250.4    212.6
+func   ``fab_clk``   194.4    147.2    121.6
+func   ``up_clk_0``  168.0    126.5    103.6
+func   ``up_clk_1``  177.7    135.8    113.1
+func   ``up_clk_2``  166.3    125.1    102.3
+func   ``up_clk_3``  165.8    126.7    104.8
+func   ``up_clk_4``  156.2    118.4    97.3
 func   ``up_clk_5``  151.6    114.2    93.4
-func   ``up_clk_6``  161.0    122.5    101.0
+func   ``up_clk_6``  160.0    121.8    100.2
 func   ``up_clk_7``  164.9    124.7    102.3
-shift  ``scan_clk``  651.0    466.9    359.7
+shift  ``scan_clk``  650.3    466.2    359.0
 =====  ============  =======  =======  =======
 
 .. end generated
@@ -205,7 +205,7 @@ Centres are in um from the block's lower-left corner.
 
 .. generated: pins
 
-Written by scripts/integration_tables.py from the LEF abstract of run 12 (192 south-edge pins of a die of 227.34 x 175.5 um).
+Written by scripts/integration_tables.py from the LEF abstract of run 15 (192 south-edge pins of a die of 227.34 x 175.5 um).
 
 =====  ================  ====  =====  =======  ======
 order  pin               lane  layer  x (um)   y (um)
@@ -421,27 +421,27 @@ The serializer's capture flop must fit its own setup and hold, and any mismatch 
 
 .. generated: capture
 
-Written by scripts/integration_tables.py from the lane arrivals of run 12 (extracted timing, no derates).
+Written by scripts/integration_tables.py from the lane arrivals of run 15 (extracted timing, no derates).
 
 ====  ======  ======================  ======================  =================  ===============  ===========  ==============  ===========
 lane  corner  earliest pin (ps)       latest pin (ps)         tx_fclk rise (ps)  setup time (ps)  margin (ps)  hold time (ps)  margin (ps)
 ====  ======  ======================  ======================  =================  ===============  ===========  ==============  ===========
-0     SS      ``tx_data[4]`` 427.4    ``tx_data[0]`` 448.3    959.2              510.9            +70.9        468.2           +28.2
-1     SS      ``tx_data[20]`` 425.5   ``tx_data[29]`` 441.8   954.8              513.1            +73.1        470.7           +30.7
-2     SS      ``tx_data[44]`` 433.0   ``tx_data[47]`` 448.8   961.1              512.3            +72.3        471.9           +31.9
-3     SS      ``tx_data[52]`` 431.8   ``tx_data[59]`` 451.0   955.6              504.5            +64.5        476.3           +36.3
-4     SS      ``tx_data[67]`` 425.9   ``tx_data[72]`` 445.1   961.6              516.5            +76.5        464.3           +24.3
-5     SS      ``tx_data[82]`` 420.3   ``tx_data[81]`` 435.4   945.1              509.7            +69.7        475.3           +35.3
-6     SS      ``tx_data[99]`` 421.1   ``tx_data[96]`` 441.6   946.5              505.0            +65.0        474.6           +34.6
-7     SS      ``tx_data[119]`` 410.3  ``tx_data[113]`` 427.5  938.5              511.0            +71.0        471.8           +31.8
-0     FF      ``tx_data[15]`` 273.1   ``tx_valid[0]`` 281.0   792.0              510.9            +70.9        481.1           +41.1
-1     FF      ``tx_data[31]`` 271.5   ``tx_valid[1]`` 278.9   789.3              510.4            +70.4        482.2           +42.2
-2     FF      ``tx_data[44]`` 277.4   ``tx_valid[2]`` 283.8   794.9              511.1            +71.1        482.5           +42.5
-3     FF      ``tx_data[52]`` 274.6   ``tx_data[59]`` 281.6   790.4              508.8            +68.8        484.2           +44.2
-4     FF      ``tx_data[67]`` 271.1   ``tx_valid[4]`` 278.0   792.6              514.6            +74.6        478.4           +38.4
-5     FF      ``tx_data[95]`` 264.2   ``tx_valid[5]`` 270.4   780.2              509.8            +69.8        484.0           +44.0
-6     FF      ``tx_data[99]`` 266.4   ``tx_data[96]`` 273.5   782.9              509.4            +69.4        483.5           +43.5
-7     FF      ``tx_data[120]`` 259.1  ``tx_valid[7]`` 267.0   776.3              509.3            +69.3        482.8           +42.8
+0     SS      ``tx_data[4]`` 419.2    ``tx_data[0]`` 439.3    947.6              508.3            +68.3        471.6           +31.6
+1     SS      ``tx_data[20]`` 417.0   ``tx_data[29]`` 433.5   943.2              509.7            +69.7        473.8           +33.8
+2     SS      ``tx_data[44]`` 424.1   ``tx_data[47]`` 439.6   948.7              509.2            +69.2        475.4           +35.4
+3     SS      ``tx_data[52]`` 423.6   ``tx_data[63]`` 442.8   943.9              501.1            +61.1        479.6           +39.6
+4     SS      ``tx_data[67]`` 417.4   ``tx_data[72]`` 435.4   949.8              514.4            +74.4        467.6           +27.6
+5     SS      ``tx_data[82]`` 411.5   ``tx_data[81]`` 426.4   933.1              506.7            +66.7        478.4           +38.4
+6     SS      ``tx_data[99]`` 413.7   ``tx_data[96]`` 433.4   935.8              502.4            +62.4        478.0           +38.0
+7     SS      ``tx_data[120]`` 402.2  ``tx_data[113]`` 418.9  926.8              507.9            +67.9        475.3           +35.3
+0     FF      ``tx_data[15]`` 268.1   ``tx_valid[0]`` 275.8   786.2              510.5            +70.5        481.9           +41.9
+1     FF      ``tx_data[31]`` 266.3   ``tx_valid[1]`` 273.8   783.7              509.9            +69.9        482.6           +42.6
+2     FF      ``tx_data[44]`` 272.1   ``tx_valid[2]`` 278.7   789.0              510.3            +70.3        483.1           +43.1
+3     FF      ``tx_data[52]`` 269.6   ``tx_data[59]`` 276.6   784.6              508.0            +68.0        485.0           +45.0
+4     FF      ``tx_data[67]`` 265.9   ``tx_valid[4]`` 272.7   786.9              514.2            +74.2        479.0           +39.0
+5     FF      ``tx_data[95]`` 259.0   ``tx_valid[5]`` 265.0   774.4              509.3            +69.3        484.6           +44.6
+6     FF      ``tx_data[99]`` 262.0   ``tx_valid[6]`` 268.4   777.9              509.5            +69.5        484.1           +44.1
+7     FF      ``tx_data[120]`` 254.1  ``tx_valid[7]`` 262.0   770.5              508.5            +68.5        483.6           +43.6
 ====  ======  ======================  ======================  =================  ===============  ===========  ==============  ===========
 
 .. end generated
@@ -457,27 +457,27 @@ The margin of the edge is the smaller of the two.
 
 .. generated: skew
 
-Written by scripts/integration_tables.py from the lane arrivals of run 12. The least margin is +19.1 ps at SS and +32.1 ps at FF.
+Written by scripts/integration_tables.py from the lane arrivals of run 15. The least margin is +19.9 ps at SS and +32.1 ps at FF.
 
 ====  ======  ===========  ===========  ====================  =====================  ===========
 lane  corner  spread (ps)  margin (ps)  edge after last (ps)  edge after first (ps)  margin (ps)
 ====  ======  ===========  ===========  ====================  =====================  ===========
-0     SS      20.9         +19.1        510.9                 531.8                  +28.2
-1     SS      16.2         +23.8        513.1                 529.3                  +30.7
-2     SS      15.8         +24.2        512.3                 528.1                  +31.9
-3     SS      19.2         +20.8        504.5                 523.7                  +36.3
-4     SS      19.2         +20.8        516.5                 535.7                  +24.3
-5     SS      15.1         +24.9        509.7                 524.7                  +35.3
-6     SS      20.4         +19.6        505.0                 525.4                  +34.6
-7     SS      17.2         +22.8        511.0                 528.2                  +31.8
-0     FF      7.9          +32.1        510.9                 518.9                  +41.1
-1     FF      7.4          +32.6        510.4                 517.8                  +42.2
-2     FF      6.4          +33.6        511.1                 517.5                  +42.5
-3     FF      6.9          +33.1        508.8                 515.8                  +44.2
-4     FF      6.9          +33.1        514.6                 521.6                  +38.4
-5     FF      6.2          +33.8        509.8                 516.0                  +44.0
-6     FF      7.1          +32.9        509.4                 516.5                  +43.5
-7     FF      7.9          +32.1        509.3                 517.2                  +42.8
+0     SS      20.1         +19.9        508.3                 528.4                  +31.6
+1     SS      16.5         +23.5        509.7                 526.2                  +33.8
+2     SS      15.4         +24.6        509.2                 524.6                  +35.4
+3     SS      19.3         +20.7        501.1                 520.4                  +39.6
+4     SS      18.0         +22.0        514.4                 532.4                  +27.6
+5     SS      14.9         +25.1        506.7                 521.6                  +38.4
+6     SS      19.6         +20.4        502.4                 522.0                  +38.0
+7     SS      16.7         +23.3        507.9                 524.7                  +35.3
+0     FF      7.6          +32.4        510.5                 518.1                  +41.9
+1     FF      7.5          +32.5        509.9                 517.4                  +42.6
+2     FF      6.6          +33.4        510.3                 516.9                  +43.1
+3     FF      7.0          +33.0        508.0                 515.0                  +45.0
+4     FF      6.7          +33.3        514.2                 521.0                  +39.0
+5     FF      6.1          +33.9        509.3                 515.4                  +44.6
+6     FF      6.4          +33.6        509.5                 515.9                  +44.1
+7     FF      7.9          +32.1        508.5                 516.4                  +43.6
 ====  ======  ===========  ===========  ====================  =====================  ===========
 
 .. end generated
@@ -521,7 +521,7 @@ The shift clock is 100 MHz, and the tester's inputs are budgeted at 2 ns from th
 
 .. generated: chains
 
-Written by scripts/integration_tables.py from the scan chains of run 12.
+Written by scripts/integration_tables.py from the scan chains of run 15.
 
 =====  ===============  ================  =====================  ======
 chain  input            output            registers              length
