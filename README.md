@@ -9,7 +9,7 @@ The block is one flat level, `lanark_atx`, with 12 SRAM macros.
 
 The design is not signed off. Run 15, run 14's `make signoff` database from a clean checkout with the ECO's trimming round run on it by hand, gave `SIGNOFF FAIL` with 26 groups passing and one miss: setup at SS by 0.28 ps on one endpoint, an input path of `fab_clk` (listed in `signoff/pending`). The project's clock check misses its insertion and skew targets at SS.
 
-**Release 1.0** is run 12's database and its views (`make views`; build at commit 84ada46, documents and integration tables at commit e5f234f), released not signed off: `signoff run --release` on it gives `SIGNOFF FAIL` with 24 groups passing and electrical, slack, clocks and drc failing (runs/run12_release.rst). Run 15's database, which fails fewer checks, has not been released. Closed and open items are listed under Status.
+**Release 1.1** is run 15's database and its views (run 14's clean `make signoff` build with the trimming round by hand at commit 00ec110, views with `RUN_NAME="run 15"`; documents and integration tables at commit 1b784a0), released not signed off: `signoff run --release` on it gives `SIGNOFF FAIL` with 27 groups passing and slack failing on the one endpoint above (runs/run15_release.rst). Release 1.0 was run 12's database (runs/run12_release.rst), with electrical, slack, clocks and drc failing. Closed and open items are listed under Status.
 
 ## Targets and results
 
