@@ -140,4 +140,4 @@ Own checks
 What followed
 -------------
 
-Both misses were taken to the ECO script: a trimming round after the shift round (450b8bb), which repairs setup with sizes, threshold flavours and pin swaps only and holds every hold buffer as it is, and driver sizing that takes registers too (00ec110). The trimming round was run by hand on run 14's final database; its views and sign-off are run 15 (runs/run15_signoff.rst).
+Both misses were taken to the ECO script: a trimming round after the shift round (450b8bb), which repairs setup with sizes, threshold flavours and pin swaps only and holds every hold buffer as it is, and driver sizing that takes registers too (00ec110). The trimming round was run outside ``make`` on run 14's final database; its views and sign-off are run 15 (runs/run15_signoff.rst).

@@ -1,7 +1,7 @@
 Run 15: run 14's database after the ECO's trimming round
 ========================================================
 
-Run 15 is run 14's final database (runs/run14_signoff.rst) after one more ECO round, the trimming round, run by hand at commit 00ec110 in its own folder with 8 threads, on run 14's final database and extraction:
+Run 15 is run 14's final database (runs/run14_signoff.rst) after one more ECO round, the trimming round, run outside ``make`` at commit 00ec110 in its own folder with 8 threads, on run 14's final database and extraction:
 ``ECO_MODE=trim openroad -threads 8 -exit flow/scripts/eco.tcl``.
 The views were then written at 00ec110 (one session a corner, ``RUN_NAME="run 15"``), and ``signoff run signoff/lanark_atx.toml -j 8 --record`` and ``make -k checks`` ran on the result in run 14's clone, brought to 00ec110.
 A first start of the round at 450b8bb, whose slew sizing still skipped registers, was stopped in its detailed route; the sizing was changed to take registers (00ec110) and the round started again from run 14's database.

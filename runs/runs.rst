@@ -197,7 +197,7 @@ Overflow and DRC are given once the run reaches routing.
      - 21,863
      - run14_signoff.rst, run13_eco_settle.rst
    * - 15
-     - run 14's database, then the ECO's trimming round by hand at 00ec110
+     - run 14's database, then the ECO's trimming round outside ``make`` at 00ec110
      - sign-off and own checks after the trimming round
      - -0.28 (sign-off, SS, 1 endpoint from ``s_axis_tdest[0]``; outputs +11.0)
      - -0.28

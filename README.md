@@ -7,13 +7,13 @@ The block is one flat level, `lanark_atx`, with 12 SRAM macros.
 
 ![Placed design by unit with the SRAMs outlined and the core_clk trunk and H-tree, run 12](runs/run12_units.png)
 
-The design is not signed off. Run 15, run 14's `make signoff` database from a clean checkout with the ECO's trimming round run on it by hand, gave `SIGNOFF FAIL` with 26 groups passing and one miss: setup at SS by 0.28 ps on one endpoint, an input path of `fab_clk` (listed in `signoff/pending`). The project's clock check misses its insertion and skew targets at SS.
+The design is not signed off. Run 15, run 14's `make signoff` database from a clean checkout with the ECO's trimming round run on it outside `make`, gave `SIGNOFF FAIL` with 26 groups passing and one miss: setup at SS by 0.28 ps on one endpoint, an input path of `fab_clk` (listed in `signoff/pending`). The project's clock check misses its insertion and skew targets at SS.
 
-**Release 1.1** is run 15's database and its views (run 14's clean `make signoff` build with the trimming round by hand at commit 00ec110, views with `RUN_NAME="run 15"`; documents and integration tables at commit 1b784a0), released not signed off: `signoff run --release` on it gives `SIGNOFF FAIL` with 27 groups passing and slack failing on the one endpoint above (runs/run15_release.rst). Release 1.0 was run 12's database (runs/run12_release.rst), with electrical, slack, clocks and drc failing. Closed and open items are listed under Status.
+**Release 1.1** is run 15's database and its views (run 14's clean `make signoff` build with the trimming round run outside `make` at commit 00ec110, views with `RUN_NAME="run 15"`; documents and integration tables at commit 1b784a0), released not signed off: `signoff run --release` on it gives `SIGNOFF FAIL` with 27 groups passing and slack failing on the one endpoint above (runs/run15_release.rst). Release 1.0 was run 12's database (runs/run12_release.rst), with electrical, slack, clocks and drc failing. Closed and open items are listed under Status.
 
 ## Targets and results
 
-Figures are from run 15 (runs/run15_signoff.rst): run 14's database, built by `make signoff` from a clean clone (commit 9c46208 to the finishing stage, 58988d4 from the ECO on), after the ECO's trimming round run by hand at commit 00ec110; sign-off, and the project's own checks on the same database.
+Figures are from run 15 (runs/run15_signoff.rst): run 14's database, built by `make signoff` from a clean clone (commit 9c46208 to the finishing stage, 58988d4 from the ECO on), after the ECO's trimming round run outside ``make`` at commit 00ec110; sign-off, and the project's own checks on the same database.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -40,7 +40,7 @@ Figures are from run 15 (runs/run15_signoff.rst): run 14's database, built by `m
 | outline | about 1.3:1, long side south | 227.34 x 175.5 um die (1.30:1) | run 15 |
 | die area | 40,000 um2 at most | 39,898 um2 | run 15, sign-off goals |
 | size | about 50,000 instances | 91,572 synthesized, 103,940 placed (`LUT_DEPTH` 8) | run 15 |
-| CI time | 20 minutes | 13 minutes (778 s) | `bash .ci/run` from a clean clone of 30645ec, empty HOME |
+| CI time | 20 minutes | 13 minutes (800 s) | `bash .ci/run` from a clean clone of 1b784a0, empty HOME |
 
 ## Per-lane skew, run 15
 
@@ -76,7 +76,7 @@ The ECO now has four rounds (flow/scripts/eco.tcl): the functional round; a sett
 Open, each with its figure in `signoff/pending` or below:
 
 - Setup at SS misses by 0.28 ps on one endpoint, s_axis_tdest[0] to u_ingest_rx.s_axis_tready (run 15). The shift round, which times the shift mode only, puts the hold buffers that the s_axis inputs need in shift mode between each port and its port buffer (seven on s_axis_tdest[0], about 200 ps), where the functional branches pass them too; run 14 missed there by 15.6 ps, and the trimming round's sizes took it to -0.28 ps (runs/run14_signoff.rst, runs/run15_signoff.rst). The fix that follows, hold buffers on the branches that need them, has not been written.
-- Run 15 is not one clean `make signoff`: it is run 14's database (a clean `make signoff` at 58988d4 from the ECO on) with the trimming round run by hand at 00ec110, which also makes the settling and shift rounds size registers. `make signoff` at this commit has not been run.
+- Run 15 is not one clean `make signoff`: it is run 14's database (a clean `make signoff` at 58988d4 from the ECO on) with the trimming round run outside `make` at 00ec110, which also makes the settling and shift rounds size registers. `make signoff` at this commit has not been run.
 - The `core_clk` tree misses its insertion delay at SS (396.4 ps against 350) and its skew at SS (94.0 ps against 80); both pass at FF. Three structures were built and measured (runs/run11_clock_tree.rst); a variant with gate copies of at most three leaves instead of six kept the mean (392.8 against 389.1 ps at SS on run 11's placement, placement parasitics) and put the latest sink later (421.8 against 414.4 ps; runs/run12_signoff.rst). What limits it is about 30 ps a level over 320 um of wire from the pin to the taps.
 - Every ECO round routes again about 4,200 unchanged nets whose wires end on a routing-cell line over a pin (runs/run12_eco_route.rst), also when the round changed nothing; that is most of each round's 25 minutes.
 
