@@ -15,7 +15,7 @@ cts_inputs := $(flow_dir)/3_place.odb flow/scripts/scan_stitch.tcl flow/scripts/
 	flow/scripts/shift.tcl flow/scripts/clock_tree.tcl $(stage_helpers) $(sdc_files) constraints/lanark_atx.shift.sdc
 route_inputs := $(flow_dir)/4_cts.odb flow/scripts/route.tcl $(stage_helpers) $(sdc_files)
 finish_inputs := $(flow_dir)/5_route.odb flow/scripts/finish.tcl flow/scripts/stream.tcl $(stage_helpers) $(sdc_files)
-eco_inputs := $(stamps)/finish flow/scripts/eco.tcl flow/scripts/clock_tree.tcl flow/scripts/stream.tcl $(stage_helpers) $(sdc_files) \
+eco_inputs := $(stamps)/finish flow/scripts/eco.tcl flow/scripts/eco_branches.tcl flow/scripts/clock_tree.tcl flow/scripts/stream.tcl $(stage_helpers) $(sdc_files) \
 	constraints/lanark_atx.shift.sdc
 views_inputs := $(stamps)/eco flow/scripts/views.tcl flow/scripts/corners.tcl $(sdc_files) constraints/lanark_atx.shift.sdc \
 	scripts/view_liberty.py scripts/view_abstract.py scripts/handoff_sdc.py scripts/clock_means.tcl

@@ -63,6 +63,7 @@ source $scripts/stage_report.tcl
 source $scripts/clock_report.tcl
 source $scripts/forwarded_clock.tcl
 source $scripts/stream.tcl
+source $scripts/eco_branches.tcl
 set block [ord::get_db_block]
 
 # parasitics extracted at the end of the previous stage, the same rules at both corners
@@ -364,7 +365,9 @@ if {$mode eq "func"} {
   # from another register than sign-off: after run 11's ECO the flow read +10.2 ps where sign-off read -8.2 ps
   # (up_data[1]). A margin of 25 ps put 13,715 endpoints under it in run 13 and stopped at the buffer limit
   # (RSZ-0060), because most scan-input paths lie between 10 and 25 ps, so the margin stays at 10 ps.
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+  # Hold buffers on the nets under 100 ps of functional setup slack in the settling round come off, and
+  # those nets take none (run 14's shift round added about 85 ps, three buffers, to one such input net).
+  repair_hold_by_branch $reports/eco_settle_critical_nets.txt 10
 }
 
 # Unchanged cells are locked while legalizing, so that only new and resized cells move.
@@ -538,6 +541,8 @@ write_final $flow_dir
 write_parasitics $flow_dir
 if {$mode ne "shift"} {
   report_extracted $stage
+  # the functional slack of each net on this round's extraction, for the shift round
+  if {$mode eq "settle"} { write_critical_nets $reports/eco_settle_critical_nets.txt 100 }
 } else {
   read_spef -corner ss $flow_dir/6_final.spef
   read_spef -corner ff $flow_dir/6_final.spef
