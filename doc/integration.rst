@@ -151,22 +151,22 @@ Each is measured from the clock port, driven by the ``BUFx4_ASAP7_75t_L`` of the
 
 .. generated: means
 
-Written by scripts/integration_tables.py from the hand-off constraints of run 15.
+Written by scripts/integration_tables.py from the hand-off constraints of run 16.
 
 =====  ============  =======  =======  =======
 mode   clock         SS (ps)  TT (ps)  FF (ps)
 =====  ============  =======  =======  =======
-func   ``core_clk``  320.6    250.4    212.6
-func   ``fab_clk``   194.4    147.2    121.6
-func   ``up_clk_0``  168.0    126.5    103.6
-func   ``up_clk_1``  177.7    135.8    113.1
-func   ``up_clk_2``  166.3    125.1    102.3
-func   ``up_clk_3``  165.8    126.7    104.8
-func   ``up_clk_4``  156.2    118.4    97.3
-func   ``up_clk_5``  151.6    114.2    93.4
+func   ``core_clk``  320.6    250.5    212.6
+func   ``fab_clk``   194.0    147.0    121.4
+func   ``up_clk_0``  167.1    125.8    102.9
+func   ``up_clk_1``  177.4    135.7    113.0
+func   ``up_clk_2``  166.1    124.9    102.2
+func   ``up_clk_3``  165.8    126.7    104.9
+func   ``up_clk_4``  156.4    118.5    97.4
+func   ``up_clk_5``  151.5    114.1    93.3
 func   ``up_clk_6``  160.0    121.8    100.2
-func   ``up_clk_7``  164.9    124.7    102.3
-shift  ``scan_clk``  650.3    466.2    359.0
+func   ``up_clk_7``  165.0    124.7    102.3
+shift  ``scan_clk``  650.4    466.4    359.1
 =====  ============  =======  =======  =======
 
 .. end generated
@@ -205,7 +205,7 @@ Centres are in um from the block's lower-left corner.
 
 .. generated: pins
 
-Written by scripts/integration_tables.py from the LEF abstract of run 15 (192 south-edge pins of a die of 227.34 x 175.5 um).
+Written by scripts/integration_tables.py from the LEF abstract of run 16 (192 south-edge pins of a die of 227.34 x 175.5 um).
 
 =====  ================  ====  =====  =======  ======
 order  pin               lane  layer  x (um)   y (um)
@@ -421,23 +421,23 @@ The serializer's capture flop must fit its own setup and hold, and any mismatch 
 
 .. generated: capture
 
-Written by scripts/integration_tables.py from the lane arrivals of run 15 (extracted timing, no derates).
+Written by scripts/integration_tables.py from the lane arrivals of run 16 (extracted timing, no derates).
 
 ====  ======  ======================  ======================  =================  ===============  ===========  ==============  ===========
 lane  corner  earliest pin (ps)       latest pin (ps)         tx_fclk rise (ps)  setup time (ps)  margin (ps)  hold time (ps)  margin (ps)
 ====  ======  ======================  ======================  =================  ===============  ===========  ==============  ===========
-0     SS      ``tx_data[4]`` 419.2    ``tx_data[0]`` 439.3    947.6              508.3            +68.3        471.6           +31.6
-1     SS      ``tx_data[20]`` 417.0   ``tx_data[29]`` 433.5   943.2              509.7            +69.7        473.8           +33.8
-2     SS      ``tx_data[44]`` 424.1   ``tx_data[47]`` 439.6   948.7              509.2            +69.2        475.4           +35.4
-3     SS      ``tx_data[52]`` 423.6   ``tx_data[63]`` 442.8   943.9              501.1            +61.1        479.6           +39.6
-4     SS      ``tx_data[67]`` 417.4   ``tx_data[72]`` 435.4   949.8              514.4            +74.4        467.6           +27.6
-5     SS      ``tx_data[82]`` 411.5   ``tx_data[81]`` 426.4   933.1              506.7            +66.7        478.4           +38.4
-6     SS      ``tx_data[99]`` 413.7   ``tx_data[96]`` 433.4   935.8              502.4            +62.4        478.0           +38.0
-7     SS      ``tx_data[120]`` 402.2  ``tx_data[113]`` 418.9  926.8              507.9            +67.9        475.3           +35.3
-0     FF      ``tx_data[15]`` 268.1   ``tx_valid[0]`` 275.8   786.2              510.5            +70.5        481.9           +41.9
-1     FF      ``tx_data[31]`` 266.3   ``tx_valid[1]`` 273.8   783.7              509.9            +69.9        482.6           +42.6
-2     FF      ``tx_data[44]`` 272.1   ``tx_valid[2]`` 278.7   789.0              510.3            +70.3        483.1           +43.1
-3     FF      ``tx_data[52]`` 269.6   ``tx_data[59]`` 276.6   784.6              508.0            +68.0        485.0           +45.0
+0     SS      ``tx_data[4]`` 419.4    ``tx_data[0]`` 439.4    947.7              508.3            +68.3        471.6           +31.6
+1     SS      ``tx_data[20]`` 417.1   ``tx_data[29]`` 433.5   943.3              509.9            +69.9        473.8           +33.8
+2     SS      ``tx_data[44]`` 424.3   ``tx_data[47]`` 439.7   948.9              509.2            +69.2        475.4           +35.4
+3     SS      ``tx_data[52]`` 423.7   ``tx_data[63]`` 443.2   944.1              500.9            +60.9        479.6           +39.6
+4     SS      ``tx_data[67]`` 417.5   ``tx_data[72]`` 435.4   949.8              514.4            +74.4        467.6           +27.6
+5     SS      ``tx_data[82]`` 411.5   ``tx_data[81]`` 426.5   933.1              506.7            +66.7        478.4           +38.4
+6     SS      ``tx_data[99]`` 413.8   ``tx_data[96]`` 433.4   935.8              502.4            +62.4        478.0           +38.0
+7     SS      ``tx_data[120]`` 402.2  ``tx_data[113]`` 418.9  926.9              507.9            +67.9        475.3           +35.3
+0     FF      ``tx_data[15]`` 268.2   ``tx_valid[0]`` 275.8   786.3              510.5            +70.5        481.9           +41.9
+1     FF      ``tx_data[31]`` 266.4   ``tx_valid[1]`` 273.8   783.8              509.9            +69.9        482.6           +42.6
+2     FF      ``tx_data[44]`` 272.2   ``tx_valid[2]`` 278.8   789.1              510.3            +70.3        483.1           +43.1
+3     FF      ``tx_data[52]`` 269.7   ``tx_data[59]`` 276.7   784.7              508.0            +68.0        485.0           +45.0
 4     FF      ``tx_data[67]`` 265.9   ``tx_valid[4]`` 272.7   786.9              514.2            +74.2        479.0           +39.0
 5     FF      ``tx_data[95]`` 259.0   ``tx_valid[5]`` 265.0   774.4              509.3            +69.3        484.6           +44.6
 6     FF      ``tx_data[99]`` 262.0   ``tx_valid[6]`` 268.4   777.9              509.5            +69.5        484.1           +44.1
@@ -457,16 +457,16 @@ The margin of the edge is the smaller of the two.
 
 .. generated: skew
 
-Written by scripts/integration_tables.py from the lane arrivals of run 15. The least margin is +19.9 ps at SS and +32.1 ps at FF.
+Written by scripts/integration_tables.py from the lane arrivals of run 16. The least margin is +19.9 ps at SS and +32.1 ps at FF.
 
 ====  ======  ===========  ===========  ====================  =====================  ===========
 lane  corner  spread (ps)  margin (ps)  edge after last (ps)  edge after first (ps)  margin (ps)
 ====  ======  ===========  ===========  ====================  =====================  ===========
 0     SS      20.1         +19.9        508.3                 528.4                  +31.6
-1     SS      16.5         +23.5        509.7                 526.2                  +33.8
+1     SS      16.3         +23.7        509.9                 526.2                  +33.8
 2     SS      15.4         +24.6        509.2                 524.6                  +35.4
-3     SS      19.3         +20.7        501.1                 520.4                  +39.6
-4     SS      18.0         +22.0        514.4                 532.4                  +27.6
+3     SS      19.4         +20.6        500.9                 520.4                  +39.6
+4     SS      17.9         +22.1        514.4                 532.4                  +27.6
 5     SS      14.9         +25.1        506.7                 521.6                  +38.4
 6     SS      19.6         +20.4        502.4                 522.0                  +38.0
 7     SS      16.7         +23.3        507.9                 524.7                  +35.3
@@ -521,7 +521,7 @@ The shift clock is 100 MHz, and the tester's inputs are budgeted at 2 ns from th
 
 .. generated: chains
 
-Written by scripts/integration_tables.py from the scan chains of run 15.
+Written by scripts/integration_tables.py from the scan chains of run 16.
 
 =====  ===============  ================  =====================  ======
 chain  input            output            registers              length

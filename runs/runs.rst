@@ -207,3 +207,14 @@ Overflow and DRC are given once the run reaches routing.
      - 103,940
      - 21,864
      - run15_signoff.rst
+   * - 16
+     - fe5309e to the finishing stage, 345926d from the ECO on (``make signoff``, clean clone)
+     - sign-off and own checks after the ECO's four rounds, shift-mode hold buffers on their branches
+     - +6.6 (sign-off, SS, a core_clk gating check; outputs +10.9)
+     - 0
+     - all pass (shift mode +0.4 at SS)
+     - 0
+     - 0 route, 0 DRC
+     - 103,879
+     - 21,859
+     - run16_signoff.rst, run15_shift_branches.rst
