@@ -7,54 +7,54 @@ The block is one flat level, `lanark_atx`, with 12 SRAM macros.
 
 ![Placed design by unit with the SRAMs outlined and the core_clk trunk and H-tree, run 12](runs/run12_units.png)
 
-The design is not signed off. Run 15, run 14's `make signoff` database from a clean checkout with the ECO's trimming round run on it outside `make`, gave `SIGNOFF FAIL` with 26 groups passing and one miss: setup at SS by 0.28 ps on one endpoint, an input path of `fab_clk` (listed in `signoff/pending`). The project's clock check misses its insertion and skew targets at SS.
+Run 16, one `make signoff` from a clean clone (commit fe5309e to the finishing stage, 345926d from the ECO on, no input of an earlier stage changed between them), gave `SIGNOFF PASS`: 27 groups pass, recorded with `--record` (runs/run16_signoff.rst). The project's clock check still misses its insertion and skew targets at SS (listed in `signoff/pending`); every other project check passes.
 
-**Release 1.1** is run 15's database and its views (run 14's clean `make signoff` build with the trimming round run outside `make` at commit 00ec110, views with `RUN_NAME="run 15"`; documents and integration tables at commit 1b784a0), released not signed off: `signoff run --release` on it gives `SIGNOFF FAIL` with 27 groups passing and slack failing on the one endpoint above (runs/run15_release.rst). Release 1.0 was run 12's database (runs/run12_release.rst), with electrical, slack, clocks and drc failing. Closed and open items are listed under Status.
+**Release 1.2** is run 16's database and its views, signed off: `signoff run --release` on it gives `SIGNOFF PASS` with 28 groups passing, the record included (runs/run16_release.rst). Release 1.1 was run 15's database (runs/run15_release.rst), which missed setup by 0.28 ps at SS, and Release 1.0 run 12's (runs/run12_release.rst). Open items are listed under Status.
 
 ## Targets and results
 
-Figures are from run 15 (runs/run15_signoff.rst): run 14's database, built by `make signoff` from a clean clone (commit 9c46208 to the finishing stage, 58988d4 from the ECO on), after the ECO's trimming round run outside ``make`` at commit 00ec110; sign-off, and the project's own checks on the same database.
+Figures are from run 16 (runs/run16_signoff.rst): sign-off and the project's own checks on the database that `make signoff` built in a clean clone (commit fe5309e to the finishing stage, 345926d from the ECO on).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lane throughput, lowest lane | 1000 words per 1000 cycles | 1000 | run 15, sign-off bench `test=workload` |
-| retransmission, request to first replayed word | 9 cycles at most | 6 | run 15, sign-off bench `test=replay` |
-| setup, functional mode, SS/TT/FF | 0 ps or better | registers -0.28 / +167.1 / +255.0 ps (missed at SS on one endpoint, from `s_axis_tdest[0]`); outputs +11.0 / +22.8 / +28.3 ps | run 15, sign-off |
-| hold, functional mode, SS/TT/FF | 0 ps or better | registers +32.5 / +19.5 / +10.2 ps; lane outputs +1.8 / +14.4 / +22.3 ps | run 15, sign-off |
-| hold, shift mode, SS/TT/FF | 0 ps or better | +10.4 / +9.2 / +9.6 ps | run 15, sign-off |
-| lane window within a lane, SS and FF | 40 ps | 20.1 ps at most (lane 0, SS) | run 15, `make check-lanes` |
-| forwarded edge after data, SS and FF | 500 ± 60 ps | 501.1 to 532.4 ps at SS, 508.0 to 521.0 ps at FF | run 15, `make check-lanes` |
-| timing model against the lane table | 2 ps | 1.3 ps at most | run 15, `make check-views` |
-| scan shift through every chain | 18 chains | pass, 17,765 flops, 2,898 shift cycles | run 15, `make check-scan` |
-| core_clk insertion delay | 350 ps | 396.4 ps at SS (missed), 267.7 ps at FF | run 15, `make check-clock` |
-| core_clk skew | 80 ps | 94.0 ps at SS (missed), 66.5 ps at FF | run 15, `make check-clock` |
-| clock-pin slew at TT | 60 ps | 40.2 ps at most, 0 of 17,765 pins over | run 15, sign-off |
-| port registers from their clock's mean | 50 ps | 38.8 ps core_clk, 18.7 ps fab_clk at SS | run 15, sign-off |
-| slew, SS | 320 ps | 286.6 ps at most, 0 pins over | run 15, sign-off |
-| SLVT share of instances | 28% at most | 9.3% of 103,952 | run 15, `make check-slvt` |
-| detailed-route markers | 0 | 0, no overflow | run 15, sign-off |
-| DRC and LVS | no error beyond a stock block's | 0 markers; LVS pass | run 15, sign-off |
-| static IR drop per rail | 3% | 2.76% VDD, 2.39% VSS, fed at the bumps | run 15, sign-off (estimate: typical SRAM views) |
-| power, workload | | 92.9 mW at TT | run 15, sign-off (estimate) |
-| starting utilization | 53% | 53.6% over the core less the keep-out | run 15, `make check-utilization` |
-| outline | about 1.3:1, long side south | 227.34 x 175.5 um die (1.30:1) | run 15 |
-| die area | 40,000 um2 at most | 39,898 um2 | run 15, sign-off goals |
-| size | about 50,000 instances | 91,572 synthesized, 103,940 placed (`LUT_DEPTH` 8) | run 15 |
-| CI time | 20 minutes | 13 minutes (800 s) | `bash .ci/run` from a clean clone of 1b784a0, empty HOME |
+| lane throughput, lowest lane | 1000 words per 1000 cycles | 1000 | run 16, sign-off bench `test=workload` |
+| retransmission, request to first replayed word | 9 cycles at most | 6 | run 16, sign-off bench `test=replay` |
+| setup, functional mode, SS/TT/FF | 0 ps or better | registers +6.6 / +233.9 / +307.1 ps; outputs +10.9 / +22.8 / +28.3 ps | run 16, sign-off |
+| hold, functional mode, SS/TT/FF | 0 ps or better | registers +34.6 / +20.5 / +11.5 ps; lane outputs +1.8 / +14.4 / +22.3 ps | run 16, sign-off |
+| hold, shift mode, SS/TT/FF | 0 ps or better | +0.4 / +7.5 / +9.2 ps | run 16, sign-off |
+| lane window within a lane, SS and FF | 40 ps | 20.1 ps at most (lane 0, SS) | run 16, `make check-lanes` |
+| forwarded edge after data, SS and FF | 500 ± 60 ps | 500.9 to 532.4 ps at SS, 508.0 to 521.0 ps at FF | run 16, `make check-lanes` |
+| timing model against the lane table | 2 ps | 1.3 ps at most | run 16, `make check-views` |
+| scan shift through every chain | 18 chains | pass, 17,765 flops, 2,898 shift cycles | run 16, `make check-scan` |
+| core_clk insertion delay | 350 ps | 395.9 ps at SS (missed), 267.1 ps at FF | run 16, `make check-clock` |
+| core_clk skew | 80 ps | 93.5 ps at SS (missed), 66.0 ps at FF | run 16, `make check-clock` |
+| clock-pin slew at TT | 60 ps | 40.2 ps at most, 0 of 17,765 pins over | run 16, sign-off |
+| port registers from their clock's mean | 50 ps | 38.8 ps core_clk, 18.6 ps fab_clk at SS | run 16, sign-off |
+| slew, SS | 320 ps | 287.1 ps at most, 0 pins over | run 16, sign-off |
+| SLVT share of instances | 28% at most | 9.2% of 103,891 | run 16, `make check-slvt` |
+| detailed-route markers | 0 | 0, no overflow | run 16, sign-off |
+| DRC and LVS | no error beyond a stock block's | 0 markers; LVS pass | run 16, sign-off |
+| static IR drop per rail | 3% | 2.60% VDD, 2.39% VSS, fed at the bumps | run 16, sign-off (estimate: typical SRAM views) |
+| power, workload | | 92.9 mW at TT | run 16, sign-off (estimate) |
+| starting utilization | 53% | 53.6% over the core less the keep-out | run 16, `make check-utilization` |
+| outline | about 1.3:1, long side south | 227.34 x 175.5 um die (1.30:1) | run 16 |
+| die area | 40,000 um2 at most | 39,898 um2 | run 16, sign-off goals |
+| size | about 50,000 instances | 91,572 synthesized, 103,879 placed (`LUT_DEPTH` 8) | run 16 |
+| CI time | 20 minutes | 14 minutes (833 s) | `bash .ci/run` from a clean clone of 9577612, empty HOME |
 
-## Per-lane skew, run 15
+## Per-lane skew, run 16
 
 Extracted data-to-clock figures of the eight lanes at SS and FF (late analysis without derates, both transitions of the 17 data and valid pins): the spread within a lane against 40 ps, and the rising edge of `tx_fclk[i]` after the lane's last and first pins against 500 ± 60 ps.
-The table is copied from doc/integration.rst, where scripts/integration_tables.py wrote it from run 15's lane arrivals (`make check-lanes`, then `make integration-tables RUN_NAME="run 15"`).
+The table is copied from doc/integration.rst, where scripts/integration_tables.py wrote it from run 16's lane arrivals (`make check-lanes`, then `make integration-tables RUN_NAME="run 16"`).
 Every lane is within budget here; the least margins are +19.9 ps at SS and +32.1 ps at FF. Sign-off's output checks, which add the 5% derates and the clock uncertainty, pass at every corner (lane 4's output hold +1.8 ps at SS is the least).
 
 | lane | corner | spread (ps) | margin to 40 ps | edge after last pin (ps) | edge after first pin (ps) | margin to 440 and 560 ps |
 |---|---|---|---|---|---|---|
 | 0 | SS | 20.1 | +19.9 | 508.3 | 528.4 | +31.6 |
-| 1 | SS | 16.5 | +23.5 | 509.7 | 526.2 | +33.8 |
+| 1 | SS | 16.3 | +23.7 | 509.9 | 526.2 | +33.8 |
 | 2 | SS | 15.4 | +24.6 | 509.2 | 524.6 | +35.4 |
-| 3 | SS | 19.3 | +20.7 | 501.1 | 520.4 | +39.6 |
-| 4 | SS | 18.0 | +22.0 | 514.4 | 532.4 | +27.6 |
+| 3 | SS | 19.4 | +20.6 | 500.9 | 520.4 | +39.6 |
+| 4 | SS | 17.9 | +22.1 | 514.4 | 532.4 | +27.6 |
 | 5 | SS | 14.9 | +25.1 | 506.7 | 521.6 | +38.4 |
 | 6 | SS | 19.6 | +20.4 | 502.4 | 522.0 | +38.0 |
 | 7 | SS | 16.7 | +23.3 | 507.9 | 524.7 | +35.3 |
@@ -69,20 +69,20 @@ Every lane is within budget here; the least margins are +19.9 ps at SS and +32.1
 
 ## Status
 
-Closed: the specification and interface documents, the design review, the Murphi models of retransmission, the reference model, the RTL of every unit at full size, the self-checking bench (every run passes; coverage 100% of lines and branches; 28 of 30 and 18 of 20 mutants caught by the design's own bench, 19 of 20 with the test-mode run), the constraints of both modes, every flow stage from synthesis through the ECO to the hand-off views, the integration notes (doc/integration.rst, tables from run 15), and the project's own check scripts.
-Since run 12: lane 4's output hold, the shift-mode hold of the upstream data inputs, the clock-pin slew of the stock `fab_clk` leaves, the slew limit and the V0.M1.AUX.3 marker all pass in sign-off (runs 14 and 15).
-The ECO now has four rounds (flow/scripts/eco.tcl): the functional round; a settling round that repairs again on the functional round's own extraction, since the repairs time the nets they add without wire (runs/run13_eco_settle.rst); the shift round; and a trimming round that repairs functional setup by sizes and threshold flavours only, with the shift round's hold buffers held. Slew is fixed first by sizing up the drivers of nets over 288 ps, which keeps the extraction valid.
+Closed: the specification and interface documents, the design review, the Murphi models of retransmission, the reference model, the RTL of every unit at full size, the self-checking bench (every run passes; coverage 100% of lines and branches; 28 of 30 and 18 of 20 mutants caught by the design's own bench, 19 of 20 with the test-mode run), the constraints of both modes, every flow stage from synthesis through the ECO to the hand-off views, the integration notes (doc/integration.rst, tables from run 16), and the project's own check scripts.
+Sign-off passes on one clean `make signoff` (run 16), with every group that applies.
+The ECO has four rounds (flow/scripts/eco.tcl): the functional round; a settling round that repairs again on the functional round's own extraction, since the repairs time the nets they add without wire (runs/run13_eco_settle.rst); the shift round; and a trimming round that repairs functional setup by sizes and threshold flavours only, with every hold buffer held. Slew is fixed first by sizing up the drivers of nets over 288 ps, which keeps the extraction valid.
+The shift round puts its hold buffers on the branches that need them (flow/scripts/eco_branches.tcl): the settling round lists the nets under 100 ps of functional setup slack, and the shift round takes the hold buffers off them and keeps them from its repair. Run 15's last miss, -0.28 ps at SS behind seven shift-mode hold buffers between `s_axis_tdest[0]` and its port buffer, came from that (runs/run15_shift_branches.rst).
 
 Open, each with its figure in `signoff/pending` or below:
 
-- Setup at SS misses by 0.28 ps on one endpoint, s_axis_tdest[0] to u_ingest_rx.s_axis_tready (run 15). The shift round, which times the shift mode only, puts the hold buffers that the s_axis inputs need in shift mode between each port and its port buffer (seven on s_axis_tdest[0], about 200 ps), where the functional branches pass them too; run 14 missed there by 15.6 ps, and the trimming round's sizes took it to -0.28 ps (runs/run14_signoff.rst, runs/run15_signoff.rst). The fix that follows, hold buffers on the branches that need them, has not been written.
-- Run 15 is not one clean `make signoff`: it is run 14's database (a clean `make signoff` at 58988d4 from the ECO on) with the trimming round run outside `make` at 00ec110, which also makes the settling and shift rounds size registers. `make signoff` at this commit has not been run.
-- The `core_clk` tree misses its insertion delay at SS (396.4 ps against 350) and its skew at SS (94.0 ps against 80); both pass at FF. Three structures were built and measured (runs/run11_clock_tree.rst); a variant with gate copies of at most three leaves instead of six kept the mean (392.8 against 389.1 ps at SS on run 11's placement, placement parasitics) and put the latest sink later (421.8 against 414.4 ps; runs/run12_signoff.rst). What limits it is about 30 ps a level over 320 um of wire from the pin to the taps.
-- Every ECO round routes again about 4,200 unchanged nets whose wires end on a routing-cell line over a pin (runs/run12_eco_route.rst), also when the round changed nothing; that is most of each round's 25 minutes.
+- The `core_clk` tree misses its insertion delay at SS (395.9 ps against 350) and its skew at SS (93.5 ps against 80); both pass at FF (run 16). Three structures were built and measured (runs/run11_clock_tree.rst); a variant with gate copies of at most three leaves instead of six kept the mean (392.8 against 389.1 ps at SS on run 11's placement, placement parasitics) and put the latest sink later (421.8 against 414.4 ps; runs/run12_signoff.rst). What limits it is about 30 ps a level over 320 um of wire from the pin to the taps.
+- Margins are thin at SS: shift-mode hold +0.4 ps (`s_axis_tdest[0]` to `u_ingest_rx.in_queue[4]`), where the flow's own timing read the shift round's 10 ps margin, and lane 4's output hold +1.8 ps; setup +6.6 ps on a `core_clk` gating check (run 16).
+- Every ECO round routes again about 4,200 unchanged nets whose wires end on a routing-cell line over a pin (runs/run12_eco_route.rst), also when the round changed nothing: run 16's trimming round found no setup violation, changed no cell and still took 25 minutes.
 
 Three mutants survive the bench (runs/run11_mutants.rst): a lane gate's test enable, which changes nothing at the ports once a reset has acted; the first stage of one upstream reset synchronizer, which the clear handshake hides; and a replay row limit that the table depth of 8 cannot reach.
 The size is about twice the requirement's estimate of 50,000 instances, although the table depth is at the smallest value accepted; run 1 gives the reason.
-`make signoff` takes about four hours: placement done within 5 minutes, detailed routing 40 minutes, the ECO's functional, settling and shift rounds about 90 minutes (run 14), and the trimming round about 26 minutes more (run 15).
+`make signoff` takes about four and a half hours (run 16): placement done within 6 minutes, clock trees 22 minutes, routing 51 minutes, the ECO's four rounds 113 minutes, views 14 minutes, sign-off 31 minutes and the own checks about 15 minutes.
 
 ## RTL freeze
 
