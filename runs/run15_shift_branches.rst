@@ -38,6 +38,7 @@ Change
 
 - The settling round, which times the functional mode on its own extraction, writes each net whose driver has less than 100 ps of functional setup slack at SS (``write_critical_nets``).
 - The shift round reads that list (a missing file or an unparsed line stops the round), takes the hold buffers that drive listed nets off by connecting their loads to their input nets, gives each endpoint under the 10 ps hold margin whose own net is listed a buffer of its own (``insert_buffer -load_pins``, named ``hold_branch*``), sets the listed nets dont-touch for ``repair_timing -hold``, and frees them again.
+- The list reader was run once, outside the flow, on a list with a line that has no slack and on a missing file; both stopped with their error (``eco: unparsed line in bad_list.txt: net_b``; ``eco: no_such_list.txt is missing; the settling round writes it``).
 - ``remove_buffers`` stopped the first start of trial A with ``[ERROR GRT-0703] No segment was found in the routing that connects to the pin position.``: with incremental global routing open, the router merges the two nets' old routes. The buffers are taken off through the database instead, and the merged nets are routed again like every other net that the round changed.
 
 Trials

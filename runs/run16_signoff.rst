@@ -143,3 +143,10 @@ Own checks
     PASS four-state
 
 Lanes: spread 20.1 ps at most (lane 0, SS), forwarded edge 500.9 to 532.4 ps after the data at SS and 508.0 to 521.0 ps at FF; the timing model is within 1.3 ps of the lane table.
+
+Picture
+-------
+
+runs/run16_route.png shows the routing layers M2 to M7 of run 16's GDS, written by flow/scripts/layout_image.py (``klayout -zz -r flow/scripts/layout_image.py -rd gds=build/flow/6_final.gds -rd image=runs/run16_route.png``).
+
+.. image:: run16_route.png
