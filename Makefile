@@ -4,6 +4,7 @@ SHELL := /bin/bash
 
 SIGNOFF_CONFIG := signoff/lanark_atx.toml
 THREADS ?= 4
+TEST_PYTHON ?= /usr/bin/python3
 
 export TMPDIR := /tmp
 
@@ -28,14 +29,14 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
 test-model:
-	python3 -m pytest -q tests
+	$(TEST_PYTHON) -m pytest -q tests
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/3_place.odb
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
-	python3 -m pytest -q tests
+	$(TEST_PYTHON) -m pytest -q tests
 	$(MAKE) place check-floorplan
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/3_place.odb
 

@@ -70,8 +70,8 @@ for {set lane 0} {$lane < 8} {incr lane} {
   set_max_delay -ignore_clock_latency 1000 -from [get_clocks up_clk_$lane] -to [get_clocks core_clk]
   # asynchronous crossing, the synchronizer settles hold
   set_false_path -hold -from [get_clocks up_clk_$lane] -to [get_clocks core_clk]
-  # only the clear request crosses this way, through a synchronizer, bounded by one up_clk period
-  set_max_delay -ignore_clock_latency 40000 -to [get_clocks up_clk_$lane] -from [get_clocks core_clk]
+  # only the clear request crosses this way, through a synchronizer, held to one core_clk period like the others
+  set_max_delay -ignore_clock_latency 1000 -to [get_clocks up_clk_$lane] -from [get_clocks core_clk]
   # asynchronous crossing, the synchronizer settles hold
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks up_clk_$lane]
 }

@@ -72,7 +72,7 @@ proc clock_leaves {name sinks input limit} {
   if {[llength $registers]} { lappend groups {*}[split_sinks $registers $limit] }
   foreach group $groups {
     lassign [centroid $group] x y
-    set leaf [clock_buffer BUFx12f_ASAP7_75t_L ${name}_leaf$leaves $x $y $input]
+    set leaf [clock_buffer BUFx12f_ASAP7_75t_SL ${name}_leaf$leaves $x $y $input]
     foreach sink $group {
       set iterm [lindex $sink 0]
       $iterm disconnect
@@ -101,6 +101,7 @@ proc build_core_clock_tree {segment_um buffered branch_master tap_master} {
   lassign [[$block findBTerm core_clk] getFirstPinLocation] found pin_x pin_y
 
   # mux and its select inverter at the pin, in front of the keep-out
+  $mux swapMaster [[ord::get_db] findMaster AO22x2_ASAP7_75t_SL]
   $mux setLocation [expr {$pin_x - 3000}] $pin_y
   set select [$block findInst u_core_clk_mux.u_select_inv]
   $select setLocation [expr {$pin_x - 5000}] $pin_y
@@ -189,9 +190,12 @@ proc build_core_clock_tree {segment_um buffered branch_master tap_master} {
   }
 
   # gate copies: the original gate serves the tap with most of its sinks, a copy each other tap
+  # The gates take the two-stage ICGx8DC in SLVT, about 29 ps into six leaves at SS against 58 to 106 ps for
+  # the ICGx4 that synthesis maps. Its clock pin is 5.9 fF against 2.2, so the taps are INVx13.
   set copies 0
   set leaves 0
   foreach gate $gates {
+    $gate swapMaster [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
     set name [$gate getName]
     set output [[$gate findITerm GCLK] getNet]
     array unset by_tap
@@ -254,10 +258,36 @@ proc build_core_clock_tree {segment_um buffered branch_master tap_master} {
   }
   foreach index [array names by_tap] {
     lassign [centroid $by_tap($index)] x y
-    set stand_in [clock_buffer BUFx6f_ASAP7_75t_L clock_ungated_tap$index $x $y $tap_nets($index)]
+    set stand_in [clock_buffer BUFx6f_ASAP7_75t_SL clock_ungated_tap$index $x $y $tap_nets($index)]
     incr leaves [clock_leaves clock_ungated_tap$index $by_tap($index) $stand_in 28]
   }
-  puts "core_clk tree: [llength $gates] gates, $copies copies, [llength $ungated] registers ahead of the gates, $leaves leaves, [llength $taps] taps"
+
+  # A tap drives at most eight gate copies. Each further group of eight, split by place, gets a tap inverter
+  # of its own at its centre, fed from the same branch net.
+  set tap_copies 0
+  foreach index [array names tap_nets] {
+    set tap_net $tap_nets($index)
+    set tap [[net_driver $tap_net] getInst]
+    set loads {}
+    foreach iterm [$tap_net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [sink_location $iterm] x y
+      lappend loads [list $iterm $x $y]
+    }
+    set groups [split_sinks $loads 8]
+    foreach group [lrange $groups 1 end] {
+      lassign [centroid $group] x y
+      set output [clock_buffer [[$tap getMaster] getName] [$tap getName]_split$tap_copies $x $y [[$tap findITerm A] getNet]]
+      lappend trunk_nets $output
+      foreach load $group {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      incr tap_copies
+    }
+  }
+  puts "core_clk tree: [llength $gates] gates, $copies copies, [llength $ungated] registers ahead of the gates, $leaves leaves, [llength $taps] taps, $tap_copies tap copies"
   return $trunk_nets
 }
 
@@ -318,7 +348,7 @@ proc leaf_arrival {inst corner} {
 # the target and whose slew stays within the limit, so that skew narrows without adding a level.
 proc balance_leaves {corner target_ps slew_ps} {
   set block [ord::get_db_block]
-  set masters {BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+  set masters {BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
   set resized 0
   foreach inst [$block getInsts] {
     if {![string match *_leaf* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
@@ -333,7 +363,7 @@ proc balance_leaves {corner target_ps slew_ps} {
       set chosen $master
     }
     replace_cell [sta::find_instance [$inst getName]] [lindex [get_lib_cells */$chosen] 0]
-    if {$chosen ne "BUFx12f_ASAP7_75t_L"} { incr resized }
+    if {$chosen ne "BUFx12f_ASAP7_75t_SL"} { incr resized }
   }
   puts "clock balance: $resized leaves resized towards $target_ps ps at $corner"
 }

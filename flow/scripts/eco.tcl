@@ -143,10 +143,8 @@ proc leaf_mean {inst clock corner} {
 # the buffer size that brings them nearest it, as long as its slew stays within the limit. The tree stage
 # balanced them on placement parasitics, where leaf wires on the lower layers read faster than routed.
 proc balance_clock_leaves {clock corner slew_ps} {
-  set masters {}
-  foreach size {2 3 4 4f 5 6f 8 10 12f 16f 24} {
-    lappend masters BUFx${size}_ASAP7_75t_L
-  }
+  # sizes in the leaf's own flavour, SLVT on core_clk and LVT on the stock trees
+  set sizes {2 3 4 4f 5 6f 8 10 12f 16f 24}
   sta::worst_slack_cmd max
   set leaves [dict create]
   set sum 0.0
@@ -163,7 +161,9 @@ proc balance_clock_leaves {clock corner slew_ps} {
     # clock tree stage gave it with the forwarded clocks' chain: in run 12 this balance took lane 4's leaf from
     # BUFx4f to BUFx4, whose slower fall moved the edge later, and lane 4 missed output hold by 1.1 ps at SS.
     if {[regexp {^u_lane_\d\.u_cg_output\.} [$inst getName]]} continue
-    if {[lsearch -exact $masters [[$inst getMaster] getName]] >= 0} { dict set leaves [$inst getName] $inst }
+    if {[regexp {^BUFx(\w+)_ASAP7_75t_S?L$} [[$inst getMaster] getName] -> size] && $size in $sizes} {
+      dict set leaves [$inst getName] $inst
+    }
   }
   set target [expr {$sum / $count}]
   set resized 0
@@ -171,6 +171,8 @@ proc balance_clock_leaves {clock corner slew_ps} {
     set arrival [leaf_mean $inst $clock $corner]
     if {$arrival eq "" || abs($arrival - $target) <= 10.0} continue
     set original [[$inst getMaster] getName]
+    regexp {_(S?L)$} $original -> flavour
+    set masters [lmap size $sizes { string cat BUFx $size _ASAP7_75t_ $flavour }]
     set index [lsearch -exact $masters $original]
     set trials [expr {$arrival < $target ? [lreverse [lrange $masters 0 $index-1]] : [lrange $masters $index+1 end]}]
     set chosen $original
@@ -413,6 +415,22 @@ foreach net [$block getNets] {
 }
 set changed [dict merge $changed $rule_nets]
 puts "eco: $added cells added, $resized resized or moved, $removed removed, [dict size $changed] nets changed"
+
+# A round that changed no cell, placement or connection keeps the database, extraction and streams that it
+# read. Routing it would still take up the unchanged nets found below (4,181 in run 16's trimming round,
+# 15 minutes of detailed route).
+set net_count [llength [$block getNets]]
+if {$added + $resized + $removed + [dict size $changed] == 0 && $net_count == [dict size $connections]} {
+  puts "eco: no change, 6_final.odb kept without routing"
+  file delete $reports/${stage}_drc.rpt {*}[glob -nocomplain $reports/${stage}_route_*.log]
+  if {$mode eq "shift"} {
+    report_stage $stage
+  } else {
+    report_extracted $stage
+  }
+  if {$mode eq "settle"} { write_critical_nets $reports/eco_settle_critical_nets.txt 100 }
+  exit
+}
 
 # Detailed routing works in tiles of 7 by 7 routing cells, shifted by a different count of cells from one
 # iteration to the next (run 11's ECO stopped in the third iteration, whose tile edges lie 5 cells off the
