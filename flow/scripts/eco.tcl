@@ -53,6 +53,13 @@ proc read_gate_corners {corners folder} {
   source $kit/liberty_suppressions.tcl
 }
 read_gate_corners {ss ff} $flow_dir/liberty
+
+# parasitics extracted at the end of the previous stage, the same rules at both corners
+# They are read ahead of the SDC, as sign-off reads them, because the SDC times the north ports from the register
+# nearest the mean clock arrival. Without wires that choice was blind: on run 16's final database the nearest
+# register read 27.5 ps off the mean once extracted, tied with dozens of others and taken by name.
+read_spef -corner ss $flow_dir/6_final.spef
+read_spef -corner ff $flow_dir/6_final.spef
 set ::clock_tree_built 1
 read_sdc $project_root/constraints/lanark_atx.$constraints.sdc
 set_propagated_clock [all_clocks]
@@ -65,10 +72,6 @@ source $scripts/forwarded_clock.tcl
 source $scripts/stream.tcl
 source $scripts/eco_branches.tcl
 set block [ord::get_db_block]
-
-# parasitics extracted at the end of the previous stage, the same rules at both corners
-read_spef -corner ss $flow_dir/6_final.spef
-read_spef -corner ff $flow_dir/6_final.spef
 report_stage ${stage}_before
 
 remove_fillers
@@ -565,4 +568,7 @@ if {$mode ne "shift"} {
   read_spef -corner ss $flow_dir/6_final.spef
   read_spef -corner ff $flow_dir/6_final.spef
   report_stage $stage
+  # shift-mode hold is tightest at SS, where sign-off reads it too
+  report_checks -path_delay min -scenes ss -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+    -digits 1 > $reports/${stage}_hold_paths_ss.txt
 }
