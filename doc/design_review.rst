@@ -110,3 +110,39 @@ Every fix below is in the specification and the interface document, and the last
      - medium
      - The response queue is emptied when the pointer moves, and only the read still in the SRAM is dropped by its epoch bit.
      - bench ``test=replay`` (a request during a replay with the reader ahead); the replay pipeline model
+
+Clock tree of run 17
+--------------------
+
+Run 17 rebuilds the ``core_clk`` tree with SLVT cells, the two-stage gate ICGx8DC for every gate and copy, and taps of at most eight copies.
+Because this changes the cells that every gate enable and every tap drives, the cases below were worked from the SS Liberty and from the clock tree stage on run 16's placement before the tree was routed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The ICGx8DC clock pin is 5.9 fF against 2.2 fF for the ICGx4. A tap with 15 copies then carries about 100 fF, and its INVx13 takes about 51 ps with a slew of 96 ps at SS. On run 16's placement the tap outputs spread from 255.6 to 273.3 ps, and the latest sink was 360.0 ps at the clock tree stage.
+     - high
+     - A tap drives at most eight copies. Each further group, split by place, has an INVx13 of its own at its centre, fed from the same branch net (10 more taps). The latest sink came to 353.9 ps before the leaf balance.
+     - clock tree stage of run 17; ``make check-clock``
+   * - C2
+     - The ICGx8DC needs 61 to 69 ps of enable setup at SS against 45 ps for the LVT ICGx4, so every gating check loses about 18 ps. Run 16's worst setup at SS was +6.6 ps, on such a check.
+     - high
+     - None in the structure. The registers that drive the enables sit below copies that are 20 to 70 ps faster, which gives most of it back, and the clock tree stage, the route stage and the ECO repair gating checks like any other setup path.
+     - sign-off setup at SS, run 17
+   * - C3
+     - Every tree cell in SLVT (about 790 cells, ICGx8DC among them) leaks several times more than in LVT, and SLVT must stay under 28% of instances.
+     - low
+     - None needed. The tree is under 1% of instances, and leakage at TT is a small part of the workload's power.
+     - ``make check-slvt``; sign-off power, run 17
+   * - C4
+     - A faster tree moves ``core_clk`` against ``fab_clk`` and the ``up_clk[i]`` trees in scan shift, where every domain runs on ``scan_clk``, and shortens the lanes' clock-to-output.
+     - medium
+     - The clock tree stage balances the domains in shift mode by query, and sizes the forwarded clocks against their lane's registers again, after the tree is built.
+     - sign-off hold in shift mode at SS and FF; ``make check-lanes``, run 17

@@ -297,13 +297,18 @@ The root clock mux, which selects ``scan_clk`` in scan shift, is placed by scrip
 
 - Trunk: inverters about 60 um apart, north from the pin and then west to the centre of the core.
 - H-tree: an inverter at each of the four branch levels, halving across x and then y, ending in 16 taps on a 4 x 4 grid.
-- Gate copies: each clock gate's sinks go to their nearest tap, and at every tap that has sinks of a gate, a copy of that gate (the same cell, enable and test enable) drives them. A copy serves at most 168 sinks, so it drives at most six leaves.
+- Gate copies: each clock gate's sinks go to their nearest tap, and at every tap that has sinks of a gate, a copy of that gate (the same enable and test enable) drives them. A copy serves at most 168 sinks, so it drives at most six leaves.
+- Taps: a tap inverter drives at most eight copies. Each further group of up to eight, split by place, has a tap inverter of its own at its centre, fed from the same branch net.
 - Leaves: one buffer level below each copy, up to 28 sinks each, split at the median of the longer side so that a leaf stays compact. Each SRAM clock pin has a leaf of its own at the pin.
 - Registers that stand ahead of the gates (the reset synchronizers) take a buffer in place of the gate, then leaves as below a gate.
 
+Every cell of the tree is SLVT: the root mux (AO22x2), the trunk, branch and tap inverters (INVx13), the gates and their copies, and the leaves (BUFx12f).
+The gates and copies are ICGx8DC, the kit's strongest clock gate, in place of the ICGx4 of the RTL wrapper.
+At SS with six leaves it takes about 29 ps against 48 ps for the SLVT ICGx4 and 58 ps for the LVT one, and it slows far less with a wider group (43 ps at 50 fF against 75 and 90 ps).
+It costs a clock pin of 5.9 fF, hence the bound of eight copies a tap, and an enable setup time of 61 to 69 ps against 45 ps, which the gating checks carry.
 The trunk and H-tree nets carry a rule of double spacing on M4 to M7 with the default width, because the kit forbids a width that is an even multiple of the minimum.
 After the tree is built, leaves that arrive more than 10 ps ahead of the clock's mean plus 8 ps take a weaker buffer (down to BUFx4f), the weakest whose sinks then arrive no later than that target and whose slew stays within 45 ps at SS.
-The ECO balances the ``core_clk`` and ``fab_clk`` leaves again on the extracted layout: a leaf more than 10 ps from its clock's mean takes the size that brings its sinks nearest the mean.
+The ECO balances the ``core_clk`` and ``fab_clk`` leaves again on the extracted layout: a leaf more than 10 ps from its clock's mean takes the size, in its own threshold flavour, that brings its sinks nearest the mean.
 Each gate enable fans out from its register to the copies, which are timed as clock gating checks.
 The stock builder builds only the ``fab_clk`` and ``up_clk[i]`` trees.
 
@@ -326,8 +331,8 @@ The stock builder builds only the ``fab_clk`` and ``up_clk[i]`` trees.
      - 60 ps
      - 60 ps
 
-The budget below gives each level's delay at SS from the Liberty tables with the loads of the built tree, and the value on the path to the latest sink at the clock tree stage (placement parasitics, 5% late derate not included).
-The path from the pin to the farthest tap is about 320 um, and every level of this kit's clock cells costs 25 to 40 ps at SS with the wire that it drives.
+The budget below gives each level's delay at SS from the Liberty tables with the loads of the built tree, and the value on the path to the latest sink at run 17's clock tree stage (placement parasitics, 5% late derate not included).
+The path from the pin to the farthest tap is about 320 um.
 
 .. list-table::
    :header-rows: 1
@@ -341,41 +346,40 @@ The path from the pin to the farthest tap is about 320 um, and every level of th
      - 2
      - 2
    * - root mux
-     - AO22x2 into one INVx13
-     - 35
-     - 45
+     - AO22x2, into one INVx13 (8 fF)
+     - 38
+     - 38
    * - trunk, three stages over 160 um
      - INVx13, 14 to 17 fF
-     - 75
-     - 75
+     - 65
+     - 64
    * - H-tree, four levels over 150 um
      - INVx13, 16 to 34 fF
-     - 120
-     - 137
+     - 105
+     - 124
    * - tap
-     - INVx11, up to 13 copies, 50 fF
-     - 35
-     - 38
+     - INVx13, up to eight copies, 60 fF
+     - 36
+     - 47
    * - gate copy
-     - ICGx4, up to six leaves, 14 to 24 fF
-     - 50
-     - 52 to 72
+     - ICGx8DC, up to six leaves, 14 to 25 fF
+     - 29
+     - 41
    * - leaf
      - BUFx12f, up to 28 sinks, 21 fF
-     - 35
-     - 41
+     - 27
+     - 29
    * - wire to the clock pin
      -
      - 3
      - 6
    * - total
      -
-     - 355
-     - 414
+     - 305
+     - 350
 
-The budget misses the 350 ps limit by itself, so the insertion delay is listed as a miss with the run that measured it.
-Three structures were built and measured (runs/run11_clock_tree.rst): the stock builder from the mux (run 9), a hand-built tree with buffers at every second branch level, and this tree, which was 15 to 40 ps earlier than the others on the same placement.
-What limits it is the count of levels that 320 um of wire and 14,700 sinks behind 37 gates need at about 30 ps each, with the mux and the gate adding 100 ps.
+The H-tree and the split taps are over their budget: a split tap sits at the centre of its copies, so its input wire from the branch point is longer than an unsplit tap's, and the tap outputs spread from 251.7 to 274.7 ps at the stage.
+The earlier trees are recorded in runs/run11_clock_tree.rst (three structures in LVT) and runs/run17_clock_tree.rst (this one), with their figures after routing.
 The port-register rule (5% of the period or 30 ps, whichever is larger, so 50 ps) binds the output clusters, which sit on leaves of their own gates' copies.
 
 Clock gates sit at tap level only, ICGx4 or stronger, and every ``core_clk`` sink is behind exactly one gate or one of its copies.
@@ -386,7 +390,7 @@ The reset synchronizers of ``core_clk`` stand at the root, ahead of the gates, b
 Narrow registers, such as the lookup table entries, use enables on their D inputs.
 
 ``fab_clk`` has its own tree from the north edge, and each ``up_clk[i]`` a small tree in the south band.
-The primary threshold is LVT for flip-flops and clock buffers.
+The primary threshold is LVT for flip-flops and for the ``fab_clk`` and ``up_clk[i]`` trees, and SLVT for the ``core_clk`` tree.
 Timing repair may use SLVT, which the project's count holds below 28% of instances, and RVT for hold.
 
 Floorplan
