@@ -115,7 +115,7 @@ Clock tree of run 17
 --------------------
 
 Run 17 rebuilds the ``core_clk`` tree with SLVT cells, the two-stage gate ICGx8DC for every gate and copy, and taps of at most eight copies.
-Because this changes the cells that every gate enable and every tap drives, the cases below were worked from the SS Liberty and from the clock tree stage on run 16's placement before the tree was routed.
+Because this changes the cells that every gate enable and every tap drives, cases C1 to C4 were worked from the SS Liberty and from the clock tree stage on run 16's placement before the tree was routed. C5 was found by run 17's sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -130,19 +130,24 @@ Because this changes the cells that every gate enable and every tap drives, the 
      - The ICGx8DC clock pin is 5.9 fF against 2.2 fF for the ICGx4. A tap with 15 copies then carries about 100 fF, and its INVx13 takes about 51 ps with a slew of 96 ps at SS. On run 16's placement the tap outputs spread from 255.6 to 273.3 ps, and the latest sink was 360.0 ps at the clock tree stage.
      - high
      - A tap drives at most eight copies. Each further group, split by place, has an INVx13 of its own at its centre, fed from the same branch net (10 more taps). The latest sink came to 353.9 ps before the leaf balance.
-     - clock tree stage of run 17; ``make check-clock``
+     - clock tree stage of run 17; ``make check-clock`` (run 17: 266.0 to 319.0 ps, skew 53.0 ps at SS)
    * - C2
      - The ICGx8DC needs 61 to 69 ps of enable setup at SS against 45 ps for the LVT ICGx4, so every gating check loses about 18 ps. Run 16's worst setup at SS was +6.6 ps, on such a check.
      - high
      - None in the structure. The registers that drive the enables sit below copies that are 20 to 70 ps faster, which gives most of it back, and the clock tree stage, the route stage and the ECO repair gating checks like any other setup path.
-     - sign-off setup at SS, run 17
+     - sign-off setup at SS (run 17: +10.2 ps, on a register path; no gating check is the worst)
    * - C3
      - Every tree cell in SLVT (about 790 cells, ICGx8DC among them) leaks several times more than in LVT, and SLVT must stay under 28% of instances.
      - low
      - None needed. The tree is under 1% of instances, and leakage at TT is a small part of the workload's power.
-     - ``make check-slvt``; sign-off power, run 17
+     - ``make check-slvt`` (run 17: 9.9%); sign-off power (run 17: 94.4 mW against 92.9 in run 16)
    * - C4
      - A faster tree moves ``core_clk`` against ``fab_clk`` and the ``up_clk[i]`` trees in scan shift, where every domain runs on ``scan_clk``, and shortens the lanes' clock-to-output.
      - medium
      - The clock tree stage balances the domains in shift mode by query, and sizes the forwarded clocks against their lane's registers again, after the tree is built.
-     - sign-off hold in shift mode at SS and FF; ``make check-lanes``, run 17
+     - sign-off hold in shift mode (run 17: +9.5 ps at SS, +11.2 ps at FF); ``make check-lanes`` (run 17: pass)
+   * - C5
+     - The ICGx8DC's GDS draws V1 shapes inside the cell that its LEF does not list, so the router can put a pin's access via too close to one. Run 17's sign-off DRC found one such pair (V1.S.2, corner to corner) on the clock pin of ``u_cfg_ctrl.u_cg.u_icg_copy97``.
+     - high
+     - None yet. A run-time copy of the LEF with those V1s as obstructions, or an ECO that moves the access vias, would avoid it. The marker stands in ``signoff/pending``.
+     - sign-off drc (run 17: 1 marker)

@@ -218,3 +218,14 @@ Overflow and DRC are given once the run reaches routing.
      - 103,879
      - 21,859
      - run16_signoff.rst, run15_shift_branches.rst
+   * - 17
+     - 8142530 to the finishing stage, bd41d95 from the ECO on (``make signoff``, clean clone)
+     - sign-off and own checks after the ECO's four rounds, ``core_clk`` tree in SLVT with ICGx8DC copies
+     - +10.0 (sign-off, SS, lane 6 output; registers +10.2)
+     - 0
+     - all pass (shift mode +9.5 at SS)
+     - 0
+     - 0 route, 1 DRC (V1.S.2 beside an ICGx8DC)
+     - 104,416
+     - 21,959
+     - run17_signoff.rst, run17_clock_tree.rst

@@ -5,47 +5,47 @@ It takes recorded video lines from the chip's network on a 128-bit AXI4-Stream, 
 Every lane keeps the last 2 KiB it sent and replays it when the link partner asks over its 4-bit upstream channel, which also carries tunneled I2C to a shadow copy of each emulated sensor's registers.
 The block is one flat level, `lanark_atx`, with 12 SRAM macros.
 
-![Placed design by unit with the SRAMs outlined and the core_clk trunk and H-tree, run 12](runs/run12_units.png)
+![Placed design by unit with the SRAMs outlined and the core_clk trunk, H-tree and split taps, run 17](runs/run17_units.png)
 
-Run 16, one `make signoff` from a clean clone (commit fe5309e to the finishing stage, 345926d from the ECO on, no input of an earlier stage changed between them), gave `SIGNOFF PASS`: 27 groups pass, recorded with `--record` (runs/run16_signoff.rst). The project's clock check still misses its insertion and skew targets at SS (listed in `signoff/pending`); every other project check passes.
+Run 17, one `make signoff` from a clean clone (commit 8142530 to the finishing stage, bd41d95 from the ECO on), builds the `core_clk` tree in SLVT with ICGx8DC gate copies and meets the clock tree's insertion and skew limits at SS and FF for the first time (runs/run17_clock_tree.rst). Sign-off gives `SIGNOFF FAIL` on one DRC marker and passes every other group: a V1.S.2 spacing between a router via and a V1 inside an ICGx8DC that the cell's LEF does not show (runs/run17_signoff.rst, listed in `signoff/pending`). Every project check passes.
 
-**Release 1.2** is run 16's database and its views, signed off: `signoff run --release` on it gives `SIGNOFF PASS` with 28 groups passing, the record included (runs/run16_release.rst). Release 1.1 was run 15's database (runs/run15_release.rst), which missed setup by 0.28 ps at SS, and Release 1.0 run 12's (runs/run12_release.rst). Open items are listed under Status.
+**Release 1.2** is still the signed-off release: run 16's database and its views, commit eae6302, for which `signoff run --release` gives `SIGNOFF PASS` with 28 groups passing (runs/run16_release.rst). Its `core_clk` tree misses the insertion and skew limits at SS (395.9 and 93.5 ps). Release 1.1 was run 15's database (runs/run15_release.rst) and Release 1.0 run 12's (runs/run12_release.rst). Open items are listed under Status.
 
 ## Targets and results
 
-Figures are from run 16 (runs/run16_signoff.rst): sign-off and the project's own checks on the database that `make signoff` built in a clean clone (commit fe5309e to the finishing stage, 345926d from the ECO on).
+Figures are from run 17 (runs/run17_signoff.rst): sign-off and the project's own checks on the database that `make signoff` built in a clean clone. The picture above is from the same run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lane throughput, lowest lane | 1000 words per 1000 cycles | 1000 | run 16, sign-off bench `test=workload` |
-| retransmission, request to first replayed word | 9 cycles at most | 6 | run 16, sign-off bench `test=replay` |
-| setup, functional mode, SS/TT/FF | 0 ps or better | registers +6.6 / +233.9 / +307.1 ps; outputs +10.9 / +22.8 / +28.3 ps | run 16, sign-off |
-| hold, functional mode, SS/TT/FF | 0 ps or better | registers +34.6 / +20.5 / +11.5 ps; lane outputs +1.8 / +14.4 / +22.3 ps | run 16, sign-off |
-| hold, shift mode, SS/TT/FF | 0 ps or better | +0.4 / +7.5 / +9.2 ps | run 16, sign-off |
-| lane window within a lane, SS and FF | 40 ps | 20.1 ps at most (lane 0, SS) | run 16, `make check-lanes` |
-| forwarded edge after data, SS and FF | 500 ± 60 ps | 500.9 to 532.4 ps at SS, 508.0 to 521.0 ps at FF | run 16, `make check-lanes` |
-| timing model against the lane table | 2 ps | 1.3 ps at most | run 16, `make check-views` |
-| scan shift through every chain | 18 chains | pass, 17,765 flops, 2,898 shift cycles | run 16, `make check-scan` |
-| core_clk insertion delay | 350 ps | 395.9 ps at SS (missed), 267.1 ps at FF | run 16, `make check-clock` |
-| core_clk skew | 80 ps | 93.5 ps at SS (missed), 66.0 ps at FF | run 16, `make check-clock` |
-| clock-pin slew at TT | 60 ps | 40.2 ps at most, 0 of 17,765 pins over | run 16, sign-off |
-| port registers from their clock's mean | 50 ps | 38.8 ps core_clk, 18.6 ps fab_clk at SS | run 16, sign-off |
-| slew, SS | 320 ps | 287.1 ps at most, 0 pins over | run 16, sign-off |
-| SLVT share of instances | 28% at most | 9.2% of 103,891 | run 16, `make check-slvt` |
-| detailed-route markers | 0 | 0, no overflow | run 16, sign-off |
-| DRC and LVS | no error beyond a stock block's | 0 markers; LVS pass | run 16, sign-off |
-| static IR drop per rail | 3% | 2.60% VDD, 2.39% VSS, fed at the bumps | run 16, sign-off (estimate: typical SRAM views) |
-| power, workload | | 92.9 mW at TT | run 16, sign-off (estimate) |
-| starting utilization | 53% | 53.6% over the core less the keep-out | run 16, `make check-utilization` |
-| outline | about 1.3:1, long side south | 227.34 x 175.5 um die (1.30:1) | run 16 |
-| die area | 40,000 um2 at most | 39,898 um2 | run 16, sign-off goals |
-| size | about 50,000 instances | 91,572 synthesized, 103,879 placed (`LUT_DEPTH` 8) | run 16 |
-| CI time | 20 minutes | 14 minutes (833 s) | `bash .ci/run` from a clean clone of 9577612, empty HOME |
+| lane throughput, lowest lane | 1000 words per 1000 cycles | 1000 | run 17, sign-off bench `test=workload` |
+| retransmission, request to first replayed word | 9 cycles at most | 6 | run 17, sign-off bench `test=replay` |
+| setup, functional mode, SS/TT/FF | 0 ps or better | registers +10.2 / +258.1 / +333.7 ps; outputs +10.0 / +20.4 / +25.6 ps | run 17, sign-off |
+| hold, functional mode, SS/TT/FF | 0 ps or better | registers +34.3 / +22.7 / +11.2 ps; lane outputs +8.0 / +18.3 / +24.6 ps | run 17, sign-off |
+| hold, shift mode, SS/TT/FF | 0 ps or better | +9.5 / +17.8 / +11.2 ps | run 17, sign-off |
+| lane window within a lane, SS and FF | 40 ps | 21.1 ps at most (lanes 0 and 6, SS) | run 17, `make check-lanes` |
+| forwarded edge after data, SS and FF | 500 ± 60 ps | 498.5 to 527.2 ps at SS, 504.7 to 518.8 ps at FF | run 17, `make check-lanes` |
+| timing model against the lane table | 2 ps | 1.3 ps at most | run 17, `make check-views` |
+| scan shift through every chain | 18 chains | pass, 17,765 flops, 2,898 shift cycles | run 17, `make check-scan` |
+| core_clk insertion delay | 350 ps | 319.0 ps at SS, 238.6 ps at FF | run 17, `make check-clock` |
+| core_clk skew | 80 ps | 53.0 ps at SS, 46.6 ps at FF | run 17, `make check-clock` |
+| clock-pin slew at TT | 60 ps | 44.2 ps at most, 0 of 17,765 pins over | run 17, sign-off |
+| port registers from their clock's mean | 50 ps | 22.7 ps core_clk, 12.8 ps fab_clk at SS | run 17, sign-off |
+| slew, SS | 320 ps | 287.4 ps at most, 0 pins over | run 17, sign-off |
+| SLVT share of instances | 28% at most | 9.9% of 104,428 | run 17, `make check-slvt` |
+| detailed-route markers | 0 | 0, no overflow | run 17, sign-off |
+| DRC and LVS | no error beyond a stock block's | 1 marker (V1.S.2, missed, listed); LVS pass | run 17, sign-off |
+| static IR drop per rail | 3% | 2.61% VDD, 2.39% VSS, fed at the bumps | run 17, sign-off (estimate: typical SRAM views) |
+| power, workload | | 94.4 mW at TT | run 17, sign-off (estimate) |
+| starting utilization | 53% | 53.6% over the core less the keep-out | run 17, `make check-utilization` |
+| outline | about 1.3:1, long side south | 227.34 x 175.5 um die (1.30:1) | run 17 |
+| die area | 40,000 um2 at most | 39,898 um2 | run 17, sign-off goals |
+| size | about 50,000 instances | 91,572 synthesized, 104,416 placed (`LUT_DEPTH` 8) | run 17 |
+| CI time | 20 minutes | 15 minutes (886 s) | `bash .ci/run` from a clean clone of 9747623, empty HOME |
 
-## Per-lane skew, run 16
+## Per-lane skew, Release 1.2 (run 16)
 
 Extracted data-to-clock figures of the eight lanes at SS and FF (late analysis without derates, both transitions of the 17 data and valid pins): the spread within a lane against 40 ps, and the rising edge of `tx_fclk[i]` after the lane's last and first pins against 500 ± 60 ps.
-The table is copied from doc/integration.rst, where scripts/integration_tables.py wrote it from run 16's lane arrivals (`make check-lanes`, then `make integration-tables RUN_NAME="run 16"`).
+The table is copied from doc/integration.rst, where scripts/integration_tables.py wrote it from run 16's lane arrivals (`make check-lanes`, then `make integration-tables RUN_NAME="run 16"`). The integration notes and the serializer constraints stay with the released views of run 16; run 17's lane figures are in the targets above.
 Every lane is within budget here; the least margins are +19.9 ps at SS and +32.1 ps at FF. Sign-off's output checks, which add the 5% derates and the clock uncertainty, pass at every corner (lane 4's output hold +1.8 ps at SS is the least).
 
 | lane | corner | spread (ps) | margin to 40 ps | edge after last pin (ps) | edge after first pin (ps) | margin to 440 and 560 ps |
@@ -70,19 +70,19 @@ Every lane is within budget here; the least margins are +19.9 ps at SS and +32.1
 ## Status
 
 Closed: the specification and interface documents, the design review, the Murphi models of retransmission, the reference model, the RTL of every unit at full size, the self-checking bench (every run passes; coverage 100% of lines and branches; 28 of 30 and 18 of 20 mutants caught by the design's own bench, 19 of 20 with the test-mode run), the constraints of both modes, every flow stage from synthesis through the ECO to the hand-off views, the integration notes (doc/integration.rst, tables from run 16), and the project's own check scripts.
-Sign-off passes on one clean `make signoff` (run 16), with every group that applies.
-The ECO has four rounds (flow/scripts/eco.tcl): the functional round; a settling round that repairs again on the functional round's own extraction, since the repairs time the nets they add without wire (runs/run13_eco_settle.rst); the shift round; and a trimming round that repairs functional setup by sizes and threshold flavours only, with every hold buffer held. Slew is fixed first by sizing up the drivers of nets over 288 ps, which keeps the extraction valid.
-The shift round puts its hold buffers on the branches that need them (flow/scripts/eco_branches.tcl): the settling round lists the nets under 100 ps of functional setup slack, and the shift round takes the hold buffers off them and keeps them from its repair. Run 15's last miss, -0.28 ps at SS behind seven shift-mode hold buffers between `s_axis_tdest[0]` and its port buffer, came from that (runs/run15_shift_branches.rst).
+The `core_clk` tree meets its insertion and skew limits (run 17): every cell in SLVT, ICGx8DC gate copies and taps of at most eight copies; its latest sink is 77 ps earlier at SS than in run 16 and its skew 40 ps narrower (runs/run17_clock_tree.rst).
+The ECO has four rounds (flow/scripts/eco.tcl): the functional round; a settling round that repairs again on the functional round's own extraction, since the repairs time the nets they add without wire (runs/run13_eco_settle.rst); the shift round; and a trimming round that repairs functional setup by sizes and threshold flavours only, with every hold buffer held. Slew is fixed first by sizing up the drivers of nets over 288 ps, which keeps the extraction valid. A round that changes no cell, placement or connection keeps its database without a route.
+The shift round puts its hold buffers on the branches that need them (flow/scripts/eco_branches.tcl), and each round reads the extraction before its constraints, so that the ports are timed from a register chosen on the extracted tree.
 
 Open, each with its figure in `signoff/pending` or below:
 
-- The `core_clk` tree misses its insertion delay at SS (395.9 ps against 350) and its skew at SS (93.5 ps against 80); both pass at FF (run 16). Three structures were built and measured (runs/run11_clock_tree.rst); a variant with gate copies of at most three leaves instead of six kept the mean (392.8 against 389.1 ps at SS on run 11's placement, placement parasitics) and put the latest sink later (421.8 against 414.4 ps; runs/run12_signoff.rst). What limits it is about 30 ps a level over 320 um of wire from the pin to the taps.
-- Margins are thin at SS: shift-mode hold +0.4 ps (`s_axis_tdest[0]` to `u_ingest_rx.in_queue[4]`), where the flow's own timing read the shift round's 10 ps margin, and lane 4's output hold +1.8 ps; setup +6.6 ps on a `core_clk` gating check (run 16).
-- Every ECO round routes again about 4,200 unchanged nets whose wires end on a routing-cell line over a pin (runs/run12_eco_route.rst), also when the round changed nothing: run 16's trimming round found no setup violation, changed no cell and still took 25 minutes.
+- Sign-off's DRC finds one V1.S.2 marker (run 17): the router's access via to the clock pin of one ICGx8DC gate copy stands 18 nm corner to corner from a V1 that the cell's GDS draws and its LEF does not list. Until it is fixed, run 17 is not signed off and the release stays 1.2.
+- In shift mode the flow reads the inputs' hold 3.3 to 3.4 ps below sign-off at SS (run 17, runs/run17_signoff.rst): a session with both corners holds one reference register for the port constraints, sign-off one for each corner. Between registers the two agree within 0.1 ps.
+- Each ECO round that changes anything still routes about 4,200 unchanged nets whose wires end on a routing-cell line over a pin (run 17: 5,574 in the functional round). The cause is the grid's origin against the tracks; the global router's grid origin option does not move the database's grid that the detailed router reads (runs/run17_signoff.rst).
 
 Three mutants survive the bench (runs/run11_mutants.rst): a lane gate's test enable, which changes nothing at the ports once a reset has acted; the first stage of one upstream reset synchronizer, which the clear handshake hides; and a replay row limit that the table depth of 8 cannot reach.
 The size is about twice the requirement's estimate of 50,000 instances, although the table depth is at the smallest value accepted; run 1 gives the reason.
-`make signoff` takes about four and a half hours (run 16): placement done within 6 minutes, clock trees 22 minutes, routing 51 minutes, the ECO's four rounds 113 minutes, views 14 minutes, sign-off 31 minutes and the own checks about 15 minutes.
+`make signoff` takes about four and a quarter hours (run 17): placement done within 5 minutes, clock trees 18 minutes, routing 47 minutes, the ECO's four rounds 124 minutes, views 17 minutes, sign-off 34 minutes and the own checks about 15 minutes.
 
 ## RTL freeze
 
@@ -92,7 +92,7 @@ Since then, an RTL change needs a reason from a report, a review finding or a fa
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off: only `SIGNOFF PASS` is signed off.
-It also uses OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with slang, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and rumur (Debian package) for `make model`.
+It also uses OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with slang, Verilator, Icarus Verilog, KLayout, Python 3, pytest for the distribution's Python (Debian package python3-pytest, which `.ci/run` installs where it is missing), and rumur (Debian package) for `make model`.
 
 ## Use
 
@@ -108,7 +108,7 @@ The test command is `bash .ci/run`. It runs `make ci`: sign-off's function check
 | `make early` | `signoff run --early` on the placed database |
 | `make checks` | the project's own checks (clock tree, lane skew, SLVT share, utilization, four-state simulation, scan shift, timing model against the lane table) |
 | `make integration-tables` | the generated tables of the integration notes and the serializer constraints, from the views (`RUN_NAME="run N"`) |
-| `make picture` | the unit map of the placed design with the `core_clk` trunk (runs/run12_units.png) |
+| `make picture` | the unit map of the placed design with the `core_clk` trunk (runs/run17_units.png) |
 | `make views` | clock trees, routing, GDS, ECO and the hand-off views under `build/flow` and `build/views` |
 | `make signoff` | everything from a clean checkout, then sign-off and the own checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make power-sources` | the bump feed points for sign-off's drop analysis, from the floorplan database |
