@@ -141,5 +141,5 @@ What failed
 Sign-off's DRC found one marker of V1.S.2 (corner-to-corner spacing of two V1s, 23 nm) at (78.41, 125.11), on the 83 of 414 windows that the deck ran.
 One of the two vias is the router's access via of ``clock_htree0110_net`` to the CLK pin of ``u_cfg_ctrl.u_cg.u_icg_copy97``; the other lies inside that ICGx8DC (at 0.248 to 0.266 um by 0.144 to 0.162 um in the cell, mirrored in the row).
 The kit's GDS of ICGx8DC_ASAP7_75t_SL draws that V1 and its LEF does not list it as an obstruction, so the router could not keep its via away from it.
-The GDS and LEF of the other cells were not compared, and the windows that the deck did not run were not checked.
+A query on run 17's database found 12 V1s in the cell's GDS that its LEF leaves out, and 7 router V1s within 23 nm of one of them across the 146 ICGx8DC cells (four at 20.6 nm corner to corner, the marked one at 18.4 nm, two at 18 nm edge to edge), on the gates' clock and output nets; the deck's windows held only the marked one. Whether the other six break the rule was not checked, and the GDS and LEF of the other cells were not compared.
 The marker stands in ``signoff/pending``; the fix is a run-time copy of the LEF that lists the cell's own V1s as obstructions, or an ECO that moves the access vias next to them, and neither has been built or run.
