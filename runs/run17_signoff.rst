@@ -51,6 +51,7 @@ Sign-off
 
 Against run 16, the worst setup at SS moved from +6.6 ps (a gating check) to +10.2 ps, lane output hold at SS from +1.8 to +8.0 ps, and shift-mode hold at SS from +0.4 to +9.5 ps.
 Slew is 287.4 ps at most at SS (limit 320), the clock-pin slew 44.2 ps at TT (limit 60), static drop 2.61% on VDD and 2.39% on VSS, and power 94.4 mW at TT on the workload (run 16: 92.9 mW).
+With the marker's row in ``signoff/pending``, ``signoff run --only drc`` on run 17's database (own output folder) lists drc as open rather than failed.
 LVS, equivalence with the synthesized netlist, the RTL comparison, structure, crossings, the gate-level bench and mutants pass.
 
 Own checks: ``make check-clock`` passes (SS 266.0 to 319.0 ps, skew 53.0 ps; FF 192.0 to 238.6 ps, skew 46.6 ps), and so do check-lanes (spread 21.1 ps at most, forwarded edge 498.5 to 527.2 ps after the data at SS), check-views (1.3 ps), check-slvt (9.9%), check-utilization (53.6%), four-state and scan.
