@@ -7,7 +7,7 @@ The block is one flat level, `lanark_atx`, with 12 SRAM macros.
 
 ![Placed design by unit with the SRAMs outlined and the core_clk trunk, H-tree and split taps, run 17](runs/run17_units.png)
 
-Run 17, one `make signoff` from a clean clone (commit 8142530 to the finishing stage, bd41d95 from the ECO on), builds the `core_clk` tree in SLVT with ICGx8DC gate copies and meets the clock tree's insertion and skew limits at SS and FF for the first time (runs/run17_clock_tree.rst). Sign-off gives `SIGNOFF FAIL` on one DRC marker and passes every other group: a V1.S.2 spacing between a router via and a V1 inside an ICGx8DC that the cell's LEF does not show (runs/run17_signoff.rst, listed in `signoff/pending`). Every project check passes.
+Run 17, one `make signoff` from a clean clone (commit 8142530 to the finishing stage, bd41d95 from the ECO on), builds the `core_clk` tree in SLVT with ICGx8DC gate copies and meets the clock tree's insertion and skew limits at SS and FF for the first time (runs/run17_clock_tree.rst). Sign-off gives `SIGNOFF FAIL` on one DRC marker and passes every other group that applies: a V1.S.2 spacing between a router via and a V1 inside an ICGx8DC that the cell's LEF does not show (runs/run17_signoff.rst, listed in `signoff/pending`). Every project check passes.
 
 **Release 1.2** is still the signed-off release: run 16's database and its views, commit eae6302, for which `signoff run --release` gives `SIGNOFF PASS` with 28 groups passing (runs/run16_release.rst). Its `core_clk` tree misses the insertion and skew limits at SS (395.9 and 93.5 ps). Release 1.1 was run 15's database (runs/run15_release.rst) and Release 1.0 run 12's (runs/run12_release.rst). Open items are listed under Status.
 
