@@ -40,7 +40,7 @@ Figures are from run 17 (runs/run17_signoff.rst): sign-off and the project's own
 | outline | about 1.3:1, long side south | 227.34 x 175.5 um die (1.30:1) | run 17 |
 | die area | 40,000 um2 at most | 39,898 um2 | run 17, sign-off goals |
 | size | about 50,000 instances | 91,572 synthesized, 104,416 placed (`LUT_DEPTH` 8) | run 17 |
-| CI time | 20 minutes | 15 minutes (886 s) | `bash .ci/run` from a clean clone of 9747623, empty HOME |
+| CI time | 20 minutes | 17 minutes (1005 s) | `bash .ci/run` from a clean clone of 930915f, empty HOME |
 
 ## Per-lane skew, Release 1.2 (run 16)
 
