@@ -5,6 +5,7 @@ module cfg_ctrl #(
     input  logic         rst_n,
     input  logic         test_mode,
     input  logic         scan_en,
+    input  logic         fab_rst_seen_n,
 
     input  logic         cmd_valid,
     input  logic [63:0]  cmd_data,
@@ -83,6 +84,7 @@ module cfg_ctrl #(
     logic                       gclk;
     logic                       clock_enable;
     state_t                     state;
+    logic                       answer_void;
     logic                       cmd_write;
     logic                       cmd_read;
     logic [15:0]                cmd_addr;
@@ -138,7 +140,7 @@ module cfg_ctrl #(
         end else begin
             case (state)
                 IDLE: begin
-                    if (cmd_valid) begin
+                    if (cmd_valid && fab_rst_seen_n) begin
                         state <= DECODE;
                     end
                 end
@@ -155,7 +157,7 @@ module cfg_ctrl #(
                     state <= PUSH;
                 end
                 PUSH: begin
-                    if (readback_ready) begin
+                    if (readback_ready || answer_void || !fab_rst_seen_n) begin
                         state <= IDLE;
                     end
                 end
@@ -172,6 +174,17 @@ module cfg_ctrl #(
                     end
                 end
             endcase
+        end
+    end
+
+    // fab_rst_n clears the read-back queue, so a read in progress when it arrives is not answered
+    always_ff @(posedge gclk) begin
+        if (!rst_n) begin
+            answer_void <= 1'b0;
+        end else if (state == IDLE) begin
+            answer_void <= 1'b0;
+        end else if (!fab_rst_seen_n) begin
+            answer_void <= 1'b1;
         end
     end
 
@@ -369,7 +382,7 @@ module cfg_ctrl #(
     end
 
     // read-back words
-    assign readback_push  = (state == PUSH) && readback_ready;
+    assign readback_push  = (state == PUSH) && readback_ready && !answer_void && fab_rst_seen_n;
     assign readback_word0 = {cmd_addr, 15'd0, read_unmapped};
     assign readback_word1 = read_value;
 

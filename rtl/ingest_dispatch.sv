@@ -3,6 +3,7 @@ module ingest_dispatch (
     input  logic         rst_n,
     input  logic         test_mode,
     input  logic         scan_en,
+    input  logic         fab_rst_seen_n,
 
     input  logic [7:0]   lane_nonempty,
     input  logic         cfg_nonempty,
@@ -167,11 +168,13 @@ module ingest_dispatch (
         bus_bytes      <= bus_pipe_bytes;
     end
 
-    // command register
+    // command register, emptied with the ingest queues by fab_rst_n
     always_ff @(posedge gclk) begin
         if (!rst_n) begin
             cmd_valid <= 1'b0;
             cmd_data  <= 64'd0;
+        end else if (!fab_rst_seen_n) begin
+            cmd_valid <= 1'b0;
         end else if (cfg_reading) begin
             cmd_valid <= 1'b1;
             cmd_data  <= cfg_data;

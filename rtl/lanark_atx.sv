@@ -150,6 +150,7 @@ module lanark_atx #(
     logic [7:0]       tun_ready;
     logic [7:0]       gpio_valid;
     logic [63:0]      gpio_data;
+    logic [7:0]       read_waiting;
     logic [7:0]       rd_resp_valid;
     logic [47:0]      rd_resp_addr;
     logic [255:0]     rd_resp_data;
@@ -567,25 +568,26 @@ module lanark_atx #(
     );
 
     ingest_dispatch u_ingest_dispatch (
-        .clk          (core_clock),
-        .rst_n        (rst_dispatch_n),
-        .test_mode    (test_mode),
-        .scan_en      (scan_en),
-        .lane_nonempty(lane_nonempty),
-        .cfg_nonempty (cfg_nonempty),
-        .rd_valid     (queue_rd_valid),
-        .rd_queue     (queue_rd_queue),
-        .rd_data      (queue_rd_data),
-        .rd_bytes     (queue_rd_bytes),
-        .cfg_data     (queue_cfg_data),
-        .beat_free    (beat_free),
-        .bus_valid    (bus_valid),
-        .bus_lane     (bus_lane),
-        .bus_data     (bus_data),
-        .bus_bytes    (bus_bytes),
-        .cmd_valid    (cmd_valid),
-        .cmd_data     (cmd_data),
-        .cmd_ready    (cmd_ready)
+        .clk            (core_clock),
+        .rst_n          (rst_dispatch_n),
+        .test_mode      (test_mode),
+        .scan_en        (scan_en),
+        .fab_rst_seen_n (fab_rst_core_n),
+        .lane_nonempty  (lane_nonempty),
+        .cfg_nonempty   (cfg_nonempty),
+        .rd_valid       (queue_rd_valid),
+        .rd_queue       (queue_rd_queue),
+        .rd_data        (queue_rd_data),
+        .rd_bytes       (queue_rd_bytes),
+        .cfg_data       (queue_cfg_data),
+        .beat_free      (beat_free),
+        .bus_valid      (bus_valid),
+        .bus_lane       (bus_lane),
+        .bus_data       (bus_data),
+        .bus_bytes      (bus_bytes),
+        .cmd_valid      (cmd_valid),
+        .cmd_data       (cmd_data),
+        .cmd_ready      (cmd_ready)
     );
 
     // configuration and read-back
@@ -596,6 +598,7 @@ module lanark_atx #(
         .rst_n            (rst_cfg_n),
         .test_mode        (test_mode),
         .scan_en          (scan_en),
+        .fab_rst_seen_n   (fab_rst_core_n),
         .cmd_valid        (cmd_valid),
         .cmd_data         (cmd_data),
         .cmd_ready        (cmd_ready),
@@ -665,6 +668,7 @@ module lanark_atx #(
         .tun_addr     (tun_addr),
         .tun_data     (tun_data),
         .tun_ready    (tun_ready),
+        .read_waiting (read_waiting),
         .rd_resp_valid(rd_resp_valid),
         .rd_resp_addr (rd_resp_addr),
         .rd_resp_data (rd_resp_data),
@@ -891,6 +895,7 @@ module lanark_atx #(
         .req_valid      (req_valid[0]),
         .req_seq        (msg_arg[0]),
         .req_ready      (req_ready[0]),
+        .read_waiting   (read_waiting[0]),
         .rd_resp_valid  (rd_resp_valid[0]),
         .rd_resp_addr   (rd_resp_addr[5:0]),
         .rd_resp_data   (rd_resp_data[31:0]),
@@ -932,6 +937,7 @@ module lanark_atx #(
         .req_valid      (req_valid[1]),
         .req_seq        (msg_arg[1]),
         .req_ready      (req_ready[1]),
+        .read_waiting   (read_waiting[1]),
         .rd_resp_valid  (rd_resp_valid[1]),
         .rd_resp_addr   (rd_resp_addr[11:6]),
         .rd_resp_data   (rd_resp_data[63:32]),
@@ -973,6 +979,7 @@ module lanark_atx #(
         .req_valid      (req_valid[2]),
         .req_seq        (msg_arg[2]),
         .req_ready      (req_ready[2]),
+        .read_waiting   (read_waiting[2]),
         .rd_resp_valid  (rd_resp_valid[2]),
         .rd_resp_addr   (rd_resp_addr[17:12]),
         .rd_resp_data   (rd_resp_data[95:64]),
@@ -1014,6 +1021,7 @@ module lanark_atx #(
         .req_valid      (req_valid[3]),
         .req_seq        (msg_arg[3]),
         .req_ready      (req_ready[3]),
+        .read_waiting   (read_waiting[3]),
         .rd_resp_valid  (rd_resp_valid[3]),
         .rd_resp_addr   (rd_resp_addr[23:18]),
         .rd_resp_data   (rd_resp_data[127:96]),
@@ -1055,6 +1063,7 @@ module lanark_atx #(
         .req_valid      (req_valid[4]),
         .req_seq        (msg_arg[4]),
         .req_ready      (req_ready[4]),
+        .read_waiting   (read_waiting[4]),
         .rd_resp_valid  (rd_resp_valid[4]),
         .rd_resp_addr   (rd_resp_addr[29:24]),
         .rd_resp_data   (rd_resp_data[159:128]),
@@ -1096,6 +1105,7 @@ module lanark_atx #(
         .req_valid      (req_valid[5]),
         .req_seq        (msg_arg[5]),
         .req_ready      (req_ready[5]),
+        .read_waiting   (read_waiting[5]),
         .rd_resp_valid  (rd_resp_valid[5]),
         .rd_resp_addr   (rd_resp_addr[35:30]),
         .rd_resp_data   (rd_resp_data[191:160]),
@@ -1137,6 +1147,7 @@ module lanark_atx #(
         .req_valid      (req_valid[6]),
         .req_seq        (msg_arg[6]),
         .req_ready      (req_ready[6]),
+        .read_waiting   (read_waiting[6]),
         .rd_resp_valid  (rd_resp_valid[6]),
         .rd_resp_addr   (rd_resp_addr[41:36]),
         .rd_resp_data   (rd_resp_data[223:192]),
@@ -1178,6 +1189,7 @@ module lanark_atx #(
         .req_valid      (req_valid[7]),
         .req_seq        (msg_arg[7]),
         .req_ready      (req_ready[7]),
+        .read_waiting   (read_waiting[7]),
         .rd_resp_valid  (rd_resp_valid[7]),
         .rd_resp_addr   (rd_resp_addr[47:42]),
         .rd_resp_data   (rd_resp_data[255:224]),

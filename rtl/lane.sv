@@ -35,6 +35,7 @@ module lane #(
     input  logic [7:0]   req_seq,
     output logic         req_ready,
 
+    input  logic         read_waiting,
     input  logic         rd_resp_valid,
     input  logic [5:0]   rd_resp_addr,
     input  logic [31:0]  rd_resp_data,
@@ -161,6 +162,7 @@ module lane #(
         .word_valid     (word_valid),
         .word           (word),
         .word_take      (word_take),
+        .read_waiting   (read_waiting),
         .rd_resp_valid  (rd_resp_valid),
         .rd_resp_addr   (rd_resp_addr),
         .rd_resp_data   (rd_resp_data),

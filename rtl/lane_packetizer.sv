@@ -19,6 +19,7 @@ module lane_packetizer (
     input  logic [15:0] word,
     output logic        word_take,
 
+    input  logic        read_waiting,
     input  logic        rd_resp_valid,
     input  logic [5:0]  rd_resp_addr,
     input  logic [31:0] rd_resp_data,
@@ -89,7 +90,8 @@ module lane_packetizer (
     assign control_pending = miss_valid || rd_resp_valid;
     assign line_zero = (line_number == 16'd0);
     assign start_control = (state == IDLE) && load && control_pending;
-    assign start_video = (state == IDLE) && load && !control_pending && set_enable && word_valid && (gap == 16'd0);
+    assign start_video = (state == IDLE) && load && !control_pending && !read_waiting && set_enable && word_valid
+                      && (gap == 16'd0);
     assign frame_start = start_video && line_zero;
 
     always_comb begin

@@ -60,6 +60,7 @@ module lane_replay #(
 
     // request match and miss queue
     logic       take;
+    logic       answer_waiting;
     logic [7:0] miss_slot [2];
     logic       miss_head;
     logic       miss_tail;
@@ -75,7 +76,6 @@ module lane_replay #(
     logic [7:0] fetch_row;
     logic [8:0] fetch_left;
     logic [8:0] fetch_rows_after_first;
-    logic [9:0] replay_first_word;
     logic [9:0] last_word_address;
     logic       issue;
     logic       space;
@@ -177,10 +177,12 @@ module lane_replay #(
     // an entry overwritten in the same cycle does not match
     // a request waits while the miss queue is full and then lets new packets pass, because the
     // packetizer can only drain the queue behind a packet it has already prepared
+    // a request also waits until the answer to the one before has started to leave the mux, so
+    // that requests of one lane are served in order
     assign miss_full = (miss_count == 2'd2);
-    assign req_ready = packet_boundary && !miss_full;
+    assign req_ready = packet_boundary && !miss_full && !answer_waiting;
     assign take = req_valid && req_ready;
-    assign request_pending = req_valid && !miss_full;
+    assign request_pending = req_valid && !miss_full && !answer_waiting;
     assign replay_pending = request_pending || replay_active;
 
     always_comb begin
@@ -220,6 +222,18 @@ module lane_replay #(
         end
     end
 
+    // answer of the last request not yet started: a replay until its first word is taken, a miss
+    // until its control packet has been built
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            answer_waiting <= 1'b0;
+        end else if (take) begin
+            answer_waiting <= 1'b1;
+        end else if (rpl_take || (miss_ready && miss_valid)) begin
+            answer_waiting <= 1'b0;
+        end
+    end
+
     // misses wait here for their control packets
     always_ff @(posedge clk) begin
         for (int slot = 0; slot < 2; slot++) begin
@@ -250,12 +264,13 @@ module lane_replay #(
 
     // reader, reads issued ahead into the response fifo
     // the first read issues the cycle after the pointer moves, and reads of an earlier epoch are dropped on return
-    assign replay_first_word = {fetch_row, word_offset};
     assign last_word_address = write_pointer - 10'd1;
 
+    // a start in the row being filled, at or after the write position, reads the whole window
+    // and that row again last for its new words
     always_comb begin
-        if (write_pointer == replay_first_word) begin
-            fetch_rows_after_first = (word_offset != 2'd0) ? 9'd256 : 9'd255;
+        if ((fetch_row == write_pointer[9:2]) && (word_offset >= write_pointer[1:0])) begin
+            fetch_rows_after_first = (write_pointer[1:0] != 2'd0) ? 9'd256 : 9'd255;
         end else begin
             fetch_rows_after_first = {1'b0, last_word_address[9:2] - fetch_row};
         end

@@ -51,6 +51,10 @@ module readback_tx (
     logic [3:0]  read_gray;
     logic        nonempty;
     logic        load_output;
+    logic        load_first;
+    logic        load_second;
+    logic        second_waiting;
+    logic [31:0] second_word;
 
     clock_gate u_cg (
         .clk        (clk),
@@ -129,26 +133,38 @@ module readback_tx (
         .q  (write_gray_sync)
     );
 
+    // a packet is read whole and its second word waits here, so that a clear for core_rst_n alone
+    // never withdraws an offered word or cuts an offered packet
     assign nonempty    = open && (write_gray_sync != read_gray);
-    assign load_output = nonempty && (!m_axis_tvalid || m_axis_tready);
+    assign load_output = !m_axis_tvalid || m_axis_tready;
+    assign load_first  = load_output && nonempty && !second_waiting;
+    assign load_second = load_output && second_waiting;
 
     always_ff @(posedge fab_clk) begin
         if (!fab_rst_n || !open) begin
             read_ptr  <= 4'd0;
             read_gray <= 4'd0;
-        end else if (load_output) begin
-            read_ptr  <= read_ptr + 4'd1;
-            read_gray <= binary_to_gray(read_ptr + 4'd1);
+        end else if (load_first) begin
+            read_ptr  <= read_ptr + 4'd2;
+            read_gray <= binary_to_gray(read_ptr + 4'd2);
         end
     end
 
     always_ff @(posedge fab_clk) begin
-        if (!fab_rst_n || !open) begin
-            m_axis_tvalid <= 1'b0;
-        end else if (load_output) begin
-            m_axis_tvalid <= 1'b1;
-        end else if (m_axis_tready) begin
-            m_axis_tvalid <= 1'b0;
+        if (!fab_rst_n) begin
+            m_axis_tvalid  <= 1'b0;
+            second_waiting <= 1'b0;
+        end else begin
+            if (load_first || load_second) begin
+                m_axis_tvalid <= 1'b1;
+            end else if (m_axis_tready) begin
+                m_axis_tvalid <= 1'b0;
+            end
+            if (load_first) begin
+                second_waiting <= 1'b1;
+            end else if (load_second) begin
+                second_waiting <= 1'b0;
+            end
         end
     end
 
@@ -156,9 +172,18 @@ module readback_tx (
         if (!fab_rst_n) begin
             m_axis_tdata <= '0;
             m_axis_tlast <= 1'b0;
-        end else if (load_output) begin
-            m_axis_tdata <= entry[read_ptr[2:0]];
-            m_axis_tlast <= read_ptr[0];
+        end else if (load_first) begin
+            m_axis_tdata <= entry[{read_ptr[2:1], 1'b0}];
+            m_axis_tlast <= 1'b0;
+        end else if (load_second) begin
+            m_axis_tdata <= second_word;
+            m_axis_tlast <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge fab_clk) begin
+        if (load_first) begin
+            second_word <= entry[{read_ptr[2:1], 1'b1}];
         end
     end
 

@@ -9,6 +9,7 @@ module shadow_engine (
     input  logic [255:0] tun_data,
     output logic [7:0]   tun_ready,
 
+    output logic [7:0]   read_waiting,
     output logic [7:0]   rd_resp_valid,
     output logic [47:0]  rd_resp_addr,
     output logic [255:0] rd_resp_data,
@@ -30,7 +31,8 @@ module shadow_engine (
     // arbitration state, one set per SRAM (0 west, 1 east)
     logic [1:0]           host_grant;
     logic [1:0][3:0]      lane_grant;
-    logic [7:0]           read_busy;
+    logic [7:0][2:0]      read_reserved;
+    logic [7:0]           read_room;
     logic [1:0]           host_eligible;
     logic [1:0][3:0]      lane_eligible;
 
@@ -52,7 +54,7 @@ module shadow_engine (
     logic [7:0]           resp_take;
 
     // the gate opens for any request offered and stays open while anything is in flight
-    assign busy = (|host_grant) || (|lane_grant) || (|read_busy) || (|access_ce) || (|data_host_read)
+    assign busy = (|host_grant) || (|lane_grant) || (|read_reserved) || (|access_ce) || (|data_host_read)
                || (|data_lane_read) || host_rvalid;
 
     clock_gate u_cg (
@@ -69,7 +71,7 @@ module shadow_engine (
             host_eligible[side] = host_valid && (host_lane[2] == side[0]) && !host_grant[side];
             for (int slot = 0; slot < 4; slot++) begin
                 lane_eligible[side][slot] = tun_valid[4*side+slot] && !lane_grant[side][slot]
-                                         && (tun_write[4*side+slot] || !read_busy[4*side+slot]);
+                                         && (tun_write[4*side+slot] || read_room[4*side+slot]);
             end
         end
     end
@@ -103,13 +105,25 @@ module shadow_engine (
     assign tun_take   = tun_valid & lane_grant;
     assign resp_take  = rd_resp_valid & rd_resp_ready;
 
-    always_ff @(posedge gclk) begin
-        if (!rst_n) begin
-            read_busy <= '0;
-        end else begin
-            read_busy <= (read_busy | (tun_take & ~tun_write)) & ~resp_take;
+    // a read is taken only with a queue place kept for its response, so that it runs at once
+    always_comb begin
+        for (int lane = 0; lane < 8; lane++) begin
+            read_room[lane] = (read_reserved[lane] != 3'd4);
         end
     end
+
+    always_ff @(posedge gclk) begin
+        if (!rst_n) begin
+            read_reserved <= '0;
+        end else begin
+            for (int lane = 0; lane < 8; lane++) begin
+                read_reserved[lane] <= read_reserved[lane] + 3'(tun_take[lane] && !tun_write[lane]) - 3'(resp_take[lane]);
+            end
+        end
+    end
+
+    // a read on its way to the queue holds back the lane's next video packet
+    assign read_waiting = (tun_valid & ~tun_write) | access_lane_read | data_lane_read;
 
     // access stage registers drive the SRAM pins
     always_ff @(posedge gclk) begin
@@ -197,24 +211,40 @@ module shadow_engine (
         end
     end
 
-    // read responses, held until the lane takes them
-    always_ff @(posedge gclk) begin
-        if (!rst_n) begin
-            rd_resp_valid <= '0;
-        end else begin
-            rd_resp_valid <= (rd_resp_valid & ~resp_take) | data_lane_read;
-        end
-    end
+    // read responses, queued until the lane takes them
+    // lane is a genvar, because Icarus rejects a second select after a variable index
+    for (genvar lane = 0; lane < 8; lane++) begin : g_response
+        logic [3:0][5:0]  queue_addr;
+        logic [3:0][31:0] queue_data;
+        logic [1:0]       queue_head;
+        logic [1:0]       queue_tail;
+        logic [2:0]       queue_count;
+        logic             queue_push;
 
-    for (genvar side = 0; side < 2; side++) begin : g_response
+        assign queue_push = data_lane_read[lane / 4][lane % 4];
+
         always_ff @(posedge gclk) begin
-            for (int slot = 0; slot < 4; slot++) begin
-                if (data_lane_read[side][slot]) begin
-                    rd_resp_addr[6*(4*side+slot)+:6]   <= data_word[side];
-                    rd_resp_data[32*(4*side+slot)+:32] <= ram_rdata[side];
-                end
+            if (!rst_n) begin
+                queue_head  <= 2'd0;
+                queue_tail  <= 2'd0;
+                queue_count <= 3'd0;
+            end else begin
+                queue_head  <= queue_head + 2'(resp_take[lane]);
+                queue_tail  <= queue_tail + 2'(queue_push);
+                queue_count <= queue_count + 3'(queue_push) - 3'(resp_take[lane]);
             end
         end
+
+        always_ff @(posedge gclk) begin
+            if (queue_push) begin
+                queue_addr[queue_tail] <= data_word[lane / 4];
+                queue_data[queue_tail] <= ram_rdata[lane / 4];
+            end
+        end
+
+        assign rd_resp_valid[lane]       = (queue_count != 3'd0);
+        assign rd_resp_addr[6*lane+:6]   = queue_addr[queue_head];
+        assign rd_resp_data[32*lane+:32] = queue_data[queue_head];
     end
 
 endmodule

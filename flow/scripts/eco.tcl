@@ -492,6 +492,8 @@ global_route -end_incremental -congestion_report_file $reports/${stage}_congesti
 # routes as shapes that it reports as shorts and can't remove, so pin_access first reads the design afresh.
 set rerouted $changed
 set access {}
+source $scripts/cut_keepout.tcl
+add_cut_keepouts
 for {set round 1} {1} {incr round} {
   set log $reports/${stage}_route_$round.log
   file delete $log
@@ -545,6 +547,7 @@ for {set round 1} {1} {incr round} {
   destroy_wires [dict values $nets]
   set rerouted [dict merge $rerouted $nets]
 }
+remove_cut_keepouts
 puts "eco: [dict size $rerouted] nets routed again in $round rounds of detailed route"
 
 # each threshold flavour has its own fill, to continue the implant of its neighbours

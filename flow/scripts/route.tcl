@@ -47,7 +47,10 @@ if {[info exists ::env(STOP_AFTER_GLOBAL_ROUTE)] && $::env(STOP_AFTER_GLOBAL_ROU
 }
 
 # detailed route; ASAP7 carries no antenna rules, so the check below is the only antenna step
+source $scripts/cut_keepout.tcl
+add_cut_keepouts
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log -verbose 1
+remove_cut_keepouts
 check_antennas -report_file $reports/route_antenna.rpt
 
 write_db $flow_dir/5_route.odb
