@@ -6,15 +6,15 @@ Signal pins are on M5 along the north and south edges and on M4 along the west e
 The supply pins are the M8 and M9 straps of the power grid.
 Signals inside the block use M1 to M7 only.
 
-The figures in this document come from run 12, ``make signoff`` from a clean checkout, and its views (project overview, table of targets).
-The block is not signed off: what stays open is listed under What was checked, at the end.
+The figures in this document come from run 16, ``make signoff`` in a clean clone, and its views (project overview, table of targets).
+Sign-off passes on run 16, but the block is not signed off, because ``make check-clock`` misses the ``core_clk`` insertion and skew limits at SS (see What was checked).
 
 Hand-off views
 --------------
 
 ``make views`` writes the hand-off set under ``build/views`` from the final database, one OpenROAD session a corner.
-Give the run's name on the command line (``make views RUN_NAME="run 12"``), so that the constraints name it.
-``make checks`` then times the block as a Liberty cell against the lane table of the same database (``make check-views``), and ``make integration-tables RUN_NAME="run 12"`` writes the tables of this document and the serializer's constraints from the views and the lane arrivals.
+Give the run's name on the command line (``make views RUN_NAME="run 16"``), so that the constraints name it.
+``make checks`` then times the block as a Liberty cell against the lane table of the same database (``make check-views``), and ``make integration-tables RUN_NAME="run 16"`` writes the tables of this document and the serializer's constraints from the views and the lane arrivals.
 
 .. list-table::
    :header-rows: 1
@@ -76,7 +76,7 @@ It has these arcs:
 Crossings are left out, as the constraints time them by a bound on the delay and not against a clock.
 Those are ``core_rst_n`` into ``fab_clk``, ``fab_rst_n`` into ``core_clk``, ``up_rst_n[i]`` into ``core_clk`` and the ``scan_in`` pins of the ``up_clk`` and ``fab_clk`` chains, which the functional constraints give to ``core_clk``.
 The model holds only the late delay of each arc, so hold at the top level is checked with the FF model.
-Its arcs take no account of the slew at the clock pin, which in run 12 puts each forwarded edge 0.5 to 1.2 ps early against its lane's data, compared with flat timing.
+Its arcs take no account of the slew at the clock pin, which in run 16 leaves its lane figures up to 1.3 ps from those of flat timing.
 Scan shift has no timing model and is timed on the flat netlist.
 
 Clocks
@@ -511,6 +511,9 @@ After release, wait for ``s_axis_tready`` (within 40 ``fab_clk`` cycles), then s
 Then configure the lanes and send lines.
 To change a lane's settings between frames, follow the order of the interface document, section Lane settings.
 
+After ``fab_rst_n`` alone, the words that the ingest queues held are lost, and each lane's lines stay shifted by that many words until ``core_rst_n``.
+To restart video at a line boundary, assert ``core_rst_n`` as well.
+
 Scan
 ----
 
@@ -548,7 +551,7 @@ chain  input            output            registers              length
 
 .. end generated
 
-Shift-mode hold is not met in run 12 (-4.3 ps at SS on one endpoint, an upstream data input), so shifting at 100 MHz is not signed off.
+Shift-mode hold is met in run 16, with +0.4 ps at SS on an ``s_axis_tdest`` input.
 
 Power
 -----
@@ -574,8 +577,8 @@ VSS   16     35, 85, 135, 185       12.5, 62.5, 112.5, 162.5  96
 .. end generated
 
 The static drop must stay at or below 3% of 0.7 V (21 mV) on each rail, and the block takes the whole budget.
-Run 12 measured 2.76% (19.3 mV) on VDD and 2.39% on VSS at 92.9 mW of workload power at TT.
-Both figures are estimates, because the SRAMs have typical views only (in run 12 they take 55.6 mW of the 92.9 mW).
+Run 16 measured 2.60% (18.2 mV) on VDD and 2.39% (16.7 mV) on VSS at 92.9 mW of workload power at TT.
+Both figures are estimates, because the SRAMs have typical views only.
 
 Keep-out
 --------
@@ -594,37 +597,37 @@ What was checked
 
    * - item
      - checked by
-     - run 12
+     - run 16
    * - lane window and skew at SS and FF, on extracted timing
      - ``make check-lanes``
      - pass, least margin in the lane skew table
    * - the timing model's lane figures against the extracted lane table, within 2 ps, timed as a cell with the functional hand-off constraints at SS and FF
      - ``make check-views``
-     - pass, 1.2 ps apart at most (SS)
+     - pass, 1.3 ps apart at most
    * - setup, both modes, every corner
      - sign-off
-     - pass (+3.9 ps at SS)
+     - pass (+6.6 ps at SS)
    * - hold, functional mode, registers
      - sign-off
-     - pass (+10.4 ps at FF)
+     - pass (+11.5 ps at FF)
    * - hold, functional mode, lane outputs against their forwarded clocks
      - sign-off
-     - -1.1 ps at SS on one pin of lane 4 (open)
+     - pass (+1.8 ps at SS)
    * - hold, scan shift
      - sign-off
-     - -4.3 ps at SS on one upstream data input (open)
+     - pass (+0.4 ps at SS)
    * - slew and clock-pin slew
      - sign-off
-     - 5 pins up to 0.329 ns at SS against 0.32, 4 clock pins up to 101.5 ps at TT against 60 (open)
+     - pass (287.1 ps at SS against 320, 40.2 ps at TT against 60)
    * - static drop and power
      - sign-off
      - pass, estimates (typical-only SRAM views)
    * - DRC and LVS of the GDS
      - sign-off
-     - LVS pass; DRC one marker of V0.M1.AUX.3 (open)
+     - pass
    * - core_clk insertion and skew
      - ``make check-clock``
-     - 396.3 ps and 90.1 ps at SS against 350 and 80 (open); 267.8 ps and 66.7 ps at FF
+     - 395.9 ps and 93.5 ps at SS against 350 and 80 (open), 267.1 ps and 66.0 ps at FF
 
 Not checked: the abstract against the layout (its pins and straps are copied from the database), the timing model's input checks and north-edge arcs against flat timing, the shift-mode hand-off constraints beyond being read by OpenSTA, and the chip-level wires between block and serializer.
 Timing through the SRAMs, among it the north inputs' checks at the ingest register files, rests on typical-only views and is an estimate at SS and FF.

@@ -161,6 +161,9 @@ In scan shift, chain k shifts from ``scan_in[k]`` to ``scan_out[k]`` on the risi
 Chains 0 to 7 hold lane k's ``core_clk`` registers, chains 8 to 15 lane k-8's ``up_clk`` registers, chain 16 the ``fab_clk`` registers and chain 17 the shared ``core_clk`` registers.
 The chain lengths are given by the layout and listed in the integration notes.
 
+In functional mode ``core_clk`` may stop between edges.
+Upstream messages then wait in the crossing (within the limit given under Crossing) and beats wait in the ingest queues, so nothing is lost.
+
 Ingest
 ------
 
@@ -183,7 +186,7 @@ Each beat is checked as follows.
    * - TDEST 0 to 7 or 15, contiguous TKEEP
      - queued for its destination
    * - TDEST 8 to 14
-     - taken and dropped, counted in ``INGEST_BAD_DEST``
+     - taken and dropped, counted in ``INGEST_BAD_DEST`` only, whatever its TKEEP
    * - TKEEP not contiguous from byte 0
      - queued as a beat of no bytes with its TLAST, counted in ``INGEST_FORMAT_ERRORS``
    * - TKEEP 0 with TLAST 1 (null last beat)
@@ -191,7 +194,8 @@ Each beat is checked as follows.
    * - TKEEP 0 with TLAST 0
      - taken and dropped, counted in ``INGEST_FORMAT_ERRORS``
 
-A dropped beat neither starts nor ends a packet, and leaves the drop rule's per-destination bit below unchanged.
+A beat dropped for its TDEST, or for TKEEP 0 without TLAST, neither starts nor ends a packet, and leaves the drop rule's per-destination bit below unchanged.
+A beat that the drop rule takes sets or clears that bit like any other beat.
 A beat counts at most once in each counter.
 A beat with a non-contiguous TKEEP counts in ``INGEST_FORMAT_ERRORS`` whether or not the drop rule below takes it, and in ``INGEST_DROPPED`` as well when it does.
 A configuration beat with another fault counts in ``INGEST_FORMAT_ERRORS`` only when the drop rule does not take it.
@@ -288,11 +292,17 @@ The read-back queue holds 8 words.
 While it cannot take a read's two words, command execution stops, and the configuration queue fills.
 ``m_axis_tready`` low therefore holds back configuration only.
 
+In ``core_rst_n`` alone (``fab_rst_n`` high, ``fab_clk`` running), a word already offered on ``m_axis`` stays, with its data and TLAST, until it is taken, and a packet whose word 0 has been offered ends with its word 1 and TLAST.
+Read-backs not yet offered are lost with the queue, and no new packet is offered until the clear ends.
+In ``fab_rst_n``, the answer of a read that has not entered the read-back queue when the reset reaches ``core_clk`` is discarded, as is a command taken from the configuration queue whose execution has not started.
+A write command whose execution has started completes.
+
 Register map
 ~~~~~~~~~~~~
 
 Registers are 32 bits wide, and unused bits read 0.
-Counters are 16 bits, count from 0 after the reset of their domain, and wrap.
+Lane counters are 16 bits and the ingest counters 8 bits.
+All counters count from 0 after the reset of their domain, and wrap.
 
 .. list-table::
    :header-rows: 1
@@ -401,7 +411,7 @@ Lane settings
 
 A write lands in the pending copy.
 ``LINE_LENGTH``, ``LINE_PERIOD``, ``DATA_TYPE`` and ``FRAME_LINES`` are copied to the active copy at the lane's next frame start, that is, when the first video packet of a frame is started.
-``LANE_ENABLE`` is copied at the next packet boundary, when the lane decides whether to start another video packet.
+``LANE_ENABLE`` is copied in every cycle in which the lane has no packet started, so right after a write to an idle lane its active copy and ``LANE_STATUS`` bit 0 read the new value.
 A frame therefore never mixes old and new settings.
 
 ``FRAME_COUNT`` reads k after the first line of frame k-1 has started, so frame k takes the pending copy as it stands when its first line starts.
@@ -483,12 +493,13 @@ A packet has at most 118 message words (236 symbols), within the code's 239.
 Timing
 ~~~~~~
 
-Words of one packet leave on consecutive cycles, with ``tx_valid[i]`` high, except where a word of a video line is missing from the lane's queue (an underrun).
-The packet then pauses, with ``tx_valid[i]`` low, until the word arrives, and each such cycle is counted in ``UNDERRUNS``.
+Words of one packet leave on consecutive cycles, with ``tx_valid[i]`` high, provided that a video packet's line arrives in full beats (16 bytes), its last beat excepted.
+Where the next word of a video line has not reached the lane (an underrun), the packet pauses, with ``tx_valid[i]`` low, until the word arrives, and each such cycle is counted in ``UNDERRUNS``.
+A lane is fed one beat at a time and holds three beats, so shorter beats can pause a packet in this way although every word is queued.
 The parity words follow C1 with no gap.
 Packets are sent back to back when the lane has data and ``LINE_PERIOD`` allows.
 
-``LINE_PERIOD`` is the least number of cycles between the H0 words of two consecutive video packets of a lane.
+``LINE_PERIOD`` is the least number of cycles between the H0 words of two consecutive new video packets of a lane, and replayed and control packets do not restart the count.
 The gap before the first packet of a frame is set by the copy in use for the packet before it.
 A value of 0 or less than the packet length gives back-to-back packets.
 
@@ -549,11 +560,11 @@ A frame with a good CRC and a type or bits 59:56 not in the table below is dropp
      - ignored
    * - 0x2
      - shadow write
-     - bits 5:0 word address
+     - bits 5:0 word address, bits 7:6 ignored
      - value
    * - 0x3
      - shadow read
-     - bits 5:0 word address
+     - bits 5:0 word address, bits 7:6 ignored
      - ignored
    * - 0x4
      - GPIO
@@ -566,10 +577,14 @@ Crossing
 Good messages pass a queue of 4 messages into ``core_clk``.
 A message is in the crossing output register at the third or fourth rising edge of ``core_clk`` after the rising edge of ``up_clk[i]`` that samples its last nibble, depending on where the synchronizer resolves, provided the queue ahead of it is empty.
 Messages of one lane are executed in the order they arrived.
-A retransmission request stays in the crossing output register until it is served, and the messages behind it wait.
-The queue has no full flag, because nothing but the clear handshake crosses back into ``up_clk[i]``.
-The link partner must not send a fifth message while four wait, which at the stated rates can happen only while a request waits behind a packet that an underrun holds up, or while ``core_clk`` is stopped.
-A fifth message overwrites the oldest waiting one.
+A retransmission request stays in the crossing output register until it is served, that is, matched against the table.
+This happens at a packet boundary, and only once the answer to the lane's previous request has started: its first replayed word taken by the output mux, or its miss packet built.
+The lane's next message enters the register in the following ``core_clk`` cycle.
+A message still in the crossing, its output register included, is discarded when ``up_clk[i]`` is taken as stopped or ``up_rst_n[i]`` is asserted.
+
+The queue has no full flag, because nothing but the clear handshake crosses back into ``up_clk[i]``, and a fifth waiting message overwrites the oldest one.
+At the stated rates messages wait only while a request waits behind a packet that an underrun holds up, or while ``core_clk`` is stopped.
+The host must therefore keep either from lasting longer than four upstream frames (64 ``up_clk[i]`` cycles) while the link partner can send.
 
 Retransmission
 --------------
@@ -592,10 +607,11 @@ If s is not in the table, the lane sends a retransmission miss packet (a new pac
 At most one video packet that the lane had already prepared goes ahead of each miss packet.
 A miss packet and a shadow read response that wait together leave in either order.
 
+Requests of one lane are served in the order they arrived.
 A request that arrives while a packet is being sent (new or replayed, parity included) is served when that packet's last parity word has left.
 In general, a request in the crossing output register in cycle c puts its first replayed word at the pins in cycle max(c+6, P+1), where P is the cycle in which the last parity word of the packet in progress reaches the pins.
 The first replayed word therefore follows that parity word with no idle cycle when the request arrived at least 5 cycles before it.
-A request that arrives during a replay ends the replay at the end of the packet being replayed, and the replay restarts from the new sequence number.
+A request that arrives during a replay ends the replay at the end of the packet being replayed, and the replay restarts from the request's own sequence number.
 If that number is not in the table, the replay ends there and a miss packet follows, as for any miss.
 Packets that were queued for sending wait until the replay ends.
 
@@ -610,7 +626,8 @@ The delay from the up_clk edge that samples the request's last nibble to the fir
 From the cycle in which a request is in the crossing output register, the lane starts no new packet until the request has been served.
 A packet whose first word would have reached the pins in cycle c+3 or later, new or replayed, is therefore sent after the replay.
 The output mux takes a header three cycles before it reaches the pins, so the packet being replayed, which a request during a replay lets finish, is the one whose header the mux has taken.
-The one exception is a lane with two miss packets waiting to be sent: a further request then waits without holding back new packets, so that the miss packets can leave behind a packet already prepared.
+The one exception is a request behind a miss packet that has not yet been built.
+It waits without holding back new packets, so that the miss packet can leave behind a packet already prepared, and it is served by the general rule once the miss packet's last payload word has reached the output mux.
 
 Shadow registers
 ----------------
@@ -619,9 +636,12 @@ Each lane has 64 shadow words of 32 bits, reached by tunneled messages of that l
 The contents are not cleared by any reset and are unknown after power-up until written.
 A tunneled read answers with a shadow read response packet on its own lane, holding the word's value when the read is executed.
 The read is executed within 16 ``core_clk`` cycles of reaching the crossing output register, and its response goes ahead of the next video packet that the lane has not yet prepared.
+A lane holds up to four responses that wait to be sent, which the limit on waiting messages under Crossing never exceeds.
 
 Accesses of one source are executed in order.
-A host access and a tunneled access, or tunneled accesses of two lanes, reach the engine in an order that the crossings decide, so the order between two sources is free when they reach the block within 16 ``core_clk`` cycles of each other.
+The order between accesses of two sources (the host and a lane, or two lanes) is free unless one access had been answered before the other reached the block.
+A host access reaches the block when its command beat is taken, and a tunneled access at the ``up_clk[i]`` edge that samples its last nibble.
+A write counts as answered once a later read of its own source has been answered.
 A word written by two sources holds the value of whichever write was executed last.
 The next read from either source returns that value.
 
@@ -648,8 +668,10 @@ Each is synchronized in every domain it clears, and their effects are as follows
      - 4 ``up_clk[i]`` cycles
      - Clears lane i's upstream receiver and its queue. A frame in progress is lost. Nothing else changes, the counters of lane i included.
 
-While a reset or a clear is in progress, no port accepts a transfer: ``s_axis_tready`` and ``s_axis_dest_ready`` are low, ``m_axis_tvalid`` and ``tx_valid`` are low, and ``up_valid`` is ignored.
-The ingest outputs fall within 4 ``fab_clk`` cycles of the start of either ``core_rst_n`` or ``fab_rst_n``, ``tx_valid`` within 6 ``core_clk`` cycles of the start of ``core_rst_n``, and ``m_axis_tvalid`` within 8 ``fab_clk`` cycles of the start of either reset.
+While a reset or a clear of the ingest queues is in progress, ``s_axis_tready`` and ``s_axis_dest_ready`` are low.
+``m_axis_tvalid`` is low in ``fab_rst_n`` (for ``core_rst_n`` alone see Read-back), and ``tx_valid`` is low in ``core_rst_n`` only.
+``up_valid[i]`` is ignored in ``core_rst_n`` and ``up_rst_n[i]`` and until the upstream crossing has opened after them.
+The ingest outputs fall within 4 ``fab_clk`` cycles of the start of either ``core_rst_n`` or ``fab_rst_n``, ``tx_valid`` within 6 ``core_clk`` cycles of the start of ``core_rst_n``, and ``m_axis_tvalid`` within 8 ``fab_clk`` cycles of the start of ``fab_rst_n``.
 A frame that lies entirely inside ``up_rst_n[i]`` is ignored.
 An upstream frame that straddles an edge of ``up_rst_n[i]``, or whose last nibble falls during the upstream clear after ``core_rst_n`` or ``up_rst_n[i]`` or within the opening time after them, may be executed, lost, or counted as a frame or CRC error.
 
@@ -668,8 +690,8 @@ After release, each port opens as follows.
      - within 40 cycles of ``fab_clk`` after the later of the two resets rises
      - 8 cycles of ``fab_clk`` after the later reset rises
    * - ``up_data[4i+3:4i]``
-     - within 8 ``up_clk[i]`` cycles and 16 ``core_clk`` cycles after the later of ``core_rst_n`` and ``up_rst_n[i]`` rises, with ``up_clk[i]`` running
-     - the sixth rising edge of ``up_clk[i]`` after the later reset rises
+     - within 8 ``up_clk[i]`` cycles plus 16 ``core_clk`` cycles after the later of ``core_rst_n`` and ``up_rst_n[i]`` rises, with ``up_clk[i]`` running
+     - the sixth rising edge of ``up_clk[i]`` after the later reset rises, or the second if the reset came while the clear handshake after an earlier reset still ran
    * - ``tx_data``
      - lanes are disabled after ``core_rst_n``, and send once enabled and given data
      -
@@ -677,11 +699,14 @@ After release, each port opens as follows.
 The lower bounds are set by the two-stage synchronizers and hold for any phase of the clocks.
 The release and the clear handshake pass four of them in turn, each taking at least two periods, and ``core_clk`` and ``fab_clk`` have the same period.
 On the upstream side, the request's rise and its fall each pass two stages in ``up_clk[i]`` and the acknowledge register takes one more edge, so a nibble sampled at one of the first five edges after the release is not taken and a frame that starts there is never executed.
+When the reset came while the clear handshake after an earlier reset still ran, a request of that handshake can still be in the ``up_clk[i]`` synchronizer, and its acknowledge completes the new handshake early.
+The queue is still cleared after the later release, so nothing received during the reset is executed, but a frame whose first nibble is sampled at the second edge or later can be.
 
 Stopped upstream clock
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Lane i watches ``up_clk[i]`` from ``core_clk``.
 After 128 ``core_clk`` cycles without an ``up_clk[i]`` edge, the clock is taken as stopped, ``LANE_STATUS`` bit 1 falls and the lane's upstream crossing closes.
-When the clock runs again, the crossing is cleared by its handshake before it opens, so no message from before the stop is executed.
+When the clock runs again, ``LANE_STATUS`` bit 1 rises at the third or fourth rising edge of ``core_clk`` after the first rising edge of ``up_clk[i]``.
+The crossing is then cleared by its handshake and opens as after the release of ``up_rst_n[i]``, counted from that first edge, so no message from before the stop is executed.
 A ``core_rst_n`` given while ``up_clk[i]`` is stopped is completed the same way once the clock restarts.

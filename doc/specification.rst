@@ -82,7 +82,7 @@ Wrappers hide every SRAM (``window_ram``, ``shadow_ram``, ``ingest_ram``), clock
 Gearbox depth
 ~~~~~~~~~~~~~
 
-A beat gives at most 8 words, so a lane empties one beat every 8 cycles.
+The three beats are sized for full beats of 8 words, of which a lane empties one every 8 cycles.
 Dispatch serves one beat per cycle over eight lanes, so a lane that frees a slot waits at most 8 cycles for its grant.
 The SRAM read and the two bus registers add 3 cycles.
 With three beats, a lane that frees a slot still holds two beats, which last 16 cycles, against a refill within 11.
@@ -173,7 +173,7 @@ Each model was seen to fail on injected faults: a whole-row bypass, no bypass, n
 
 The models settled these rules:
 
-- A request is matched when the mux would take the next header, which during a replay pre-empts the next replayed header. A second request waits until the first one's answer has left the mux.
+- A request is matched when the mux would take the next header, which during a replay pre-empts the next replayed header. A second request waits in the crossing output register until the first one's answer has started, with its first replayed word taken by the mux or its miss packet built.
 - When a new header lands on the oldest packet's start address, the old entry is invalidated before the new one is allocated in the same cycle.
 - The reader reads the rows from the entry's start row to the row that holds the newest word, so the row being filled can be read twice, first for its old words and last for the new ones.
 - A full row is written in the cycle after its fourth word leaves the mux, and the first read comes no earlier than the cycle after the match, so the single port never sees a read and a write together.
@@ -254,7 +254,9 @@ Each queue is cleared by a four-phase handshake between its read and write sides
 The read side starts by holding its request low until the acknowledge is seen low, then raises the request, waits for the acknowledge, drops the request and waits for the acknowledge to fall.
 Only then does it open.
 The write side clears its pointers while it sees the request, and the acknowledge follows the request.
-An acknowledge left over from before a reset cannot complete a handshake, because the request first stays low until that acknowledge has fallen.
+An acknowledge that is high at a reset cannot complete the new handshake, because the request first stays low until that acknowledge has fallen.
+A request raised before the reset can still be in the write side's synchronizer, however, and its acknowledge then completes the new handshake early.
+The write side still clears its pointers after the later release, so only the opening moves earlier.
 The read side starts a new handshake on its own reset, on the other side's reset as synchronized into its domain, and, for the upstream queues, when the other side's clock stops.
 Nothing crosses from ``core_clk`` into ``up_clk[i]`` except this handshake.
 
@@ -453,7 +455,7 @@ Each bump is modelled as source points on every strap of its own net under its 1
 
 The static drop must stay at or below 3% of 0.7 V, 21 mV, on each rail.
 The block is fed straight from the bumps with no level above it, so it takes the whole budget.
-The SRAMs add 2.0 mW (256x64), 2.5 mW (128x64) and 1.2 mW (256x32) each, 28.4 mW in all.
+The SRAMs add 2.0 mW (256x64), 2.5 mW (128x64) and 1.2 mW (256x32) each, 23.4 mW in all.
 
 Scan
 ----
