@@ -176,6 +176,7 @@ class Lane:
         self.table_next = 0
         self.replay = []
         self.request = None
+        self.answer_waiting = False
         self.messages = collections.deque()
         self.controls = collections.deque()
         self.packets_sent = 0
@@ -264,6 +265,7 @@ class Lane:
         match = [position for position, entry in enumerate(entries) if entry[1] == seq]
         if match:
             self.replay = [(entry[2], entry[3]) for entry in entries[match[0]:]]
+            self.answer_waiting = True
         else:
             self.replay = []
             self.retx_misses = (self.retx_misses + 1) & 0xFFFF
@@ -290,10 +292,12 @@ class Lane:
         """Send or continue one packet. Returns False when the lane can do nothing."""
         if self.current is not None:
             return self.fill()
-        if self.request is not None:
+        # a second request waits until the first replayed packet has started
+        if self.request is not None and not self.answer_waiting:
             self.serve()
             return True
         if self.replay:
+            self.answer_waiting = False
             start, length = self.replay.pop(0)
             body = [self.window[(start + k) % WINDOW_WORDS] for k in range(length)]
             self.sent.append(Sent("replay", body + rs_parity(body)))

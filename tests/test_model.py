@@ -286,6 +286,18 @@ def test_request_during_replay_restarts():
     assert model.readback[1] == 0b111
 
 
+def test_second_request_waits_for_first_replay():
+    rng = random.Random(14)
+    model = opened_model(eager=False)
+    enable_lane(model, 0, 4)
+    send_lines(model, 0, 5, 4, rng)
+    model.run(0)
+    model.request(0, 1)
+    model.request(0, 2)
+    model.run(0)
+    assert seqs(model.packets(0)) == [0, 1, 2, 3, 4, 1, 2, 3, 4]
+
+
 def test_window_wrap_invalidates_oldest():
     rng = random.Random(13)
     model = opened_model(lut_depth=16)
