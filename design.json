@@ -155,7 +155,9 @@
       "+test=errors",
       "+test=shadow",
       "+test=resets +seed=3 +verilator+rand+reset+2",
-      "+test=sweep +seed=5 +verilator+rand+reset+2"
+      "+test=sweep +seed=5 +verilator+rand+reset+2",
+      "+test=ordering",
+      "+test=readback"
     ]
   },
   "spec": "doc/specification.rst",

@@ -71,7 +71,18 @@ module lanark_atx_tb;
   wire [31:0] up_data;
   wire [7:0] up_valid;
 
+  // sign-off runs keep the design's own LUT_DEPTH; only a build with BENCH_LUT_DEPTH overrides it
+`ifdef BENCH_LUT_DEPTH
+  localparam int design_lut_depth = `BENCH_LUT_DEPTH;
+
+  lanark_atx #(
+    .LUT_DEPTH(`BENCH_LUT_DEPTH)
+  ) dut (
+`else
+  localparam int design_lut_depth = 8;
+
   lanark_atx dut (
+`endif
     .core_clk(core_clk),
     .fab_clk(fab_clk),
     .up_clk(up_clk),
@@ -104,6 +115,8 @@ module lanark_atx_tb;
   // run control
   string test_name = "workload";
   int seed = 1;
+  // one part of a run alone
+  int part = 0;
   real core_period = 1.0;
   real fab_period = 1.0;
   real up_period = 40.0;
@@ -129,11 +142,12 @@ module lanark_atx_tb;
   // clocks
   // the scan run holds the functional clocks low while scan_clk drives every root
   bit functional_clocks = 1;
+  bit core_clock_on = 1;
 
   initial begin
     #0.5;
     forever begin
-      core_clk = functional_clocks;
+      core_clk = functional_clocks && core_clock_on;
       #(core_period / 2);
       core_clk = 0;
       #(core_period / 2);
@@ -272,9 +286,14 @@ module lanark_atx_tb;
   int readback_phase = 0;
   bit [31:0] readback_word0;
   bit readback_lenient = 0;
-  bit [31:0] m_hold_data;
-  bit m_hold_last;
-  bit m_hold_valid = 0;
+  int readback_cut_cycle = -1;
+  bit readback_cut_fab = 0;
+  bit readback_closed = 0;
+  int readback_owed = 0;
+  int readback_owed_at_cut = 0;
+  int mready_budget = 0;
+  bit readback_logging = 0;
+  bit [31:0] readback_log [$];
   bit [31:0] scratch = 0;
   int scratch_state = 0;
 
@@ -358,6 +377,8 @@ module lanark_atx_tb;
   int window_words [8];
   int window_gaps [8];
   int new_start_offset [$];
+  bit order_log_on = 0;
+  bit [15:0] order_log [8][$];
 
   function automatic void reset_lane_settings(int i);
     pend_enable[i] = 0;
@@ -625,6 +646,8 @@ module lanark_atx_tb;
     int i;
     int w;
     if (expect_tag.size() == 0) begin
+      if (readback_logging)
+        readback_log.push_back(word0);
       if (!readback_lenient)
         fail($sformatf("read-back %08x %08x with no read outstanding", word0, word1));
       return;
@@ -632,6 +655,8 @@ module lanark_atx_tb;
     tag = expect_tag.pop_front();
     kind = expect_kind.pop_front();
     addr = expect_addr.pop_front();
+    if (readback_logging)
+      readback_log.push_back(word0);
     read_status[tag] = word0[15:0];
     read_value[tag] = word1;
     read_done[tag] = 1;
@@ -648,6 +673,36 @@ module lanark_atx_tb;
     void'(expect_value.pop_front());
     void'(expect_alt.pop_front());
   endfunction
+
+  // eight fab_clk cycles into a reset the read-back port has settled
+  // fab_rst_n loses every read not yet taken; core_rst_n alone lets the packet on m_axis finish
+  function automatic void readback_cut(bit word0_offered);
+    if (readback_cut_fab) begin
+      readback_owed = 0;
+      readback_phase = 0;
+    end else if (readback_phase == 1)
+      readback_owed = 1;
+    else
+      readback_owed = word0_offered ? 2 : 0;
+    readback_owed_at_cut = readback_owed;
+    while (expect_tag.size() > (readback_owed > 0 ? 1 : 0)) begin
+      void'(expect_tag.pop_back());
+      void'(expect_kind.pop_back());
+      void'(expect_value.pop_back());
+      void'(expect_alt.pop_back());
+      void'(expect_status.pop_back());
+      void'(expect_addr.pop_back());
+    end
+    readback_lenient = 0;
+    readback_closed = 1;
+    readback_cut_cycle = -1;
+  endfunction
+
+  // m_axis stable until taken
+  m_axis_hold : assert property (@(posedge fab_clk) disable iff (!fab_rst_n)
+      m_axis_tvalid && !m_axis_tready |=> m_axis_tvalid && $stable(m_axis_tdata) && $stable(m_axis_tlast))
+    else fail($sformatf("m_axis word changed or withdrawn before it was taken (tvalid %b, tdata %08x, tlast %b)",
+                        m_axis_tvalid, m_axis_tdata, m_axis_tlast));
 
   // driver and monitors on fab_clk
   function automatic bit offer_allowed(beat_t b);
@@ -738,11 +793,14 @@ module lanark_atx_tb;
     case (mready_mode)
       0: m_axis_tready <= 1;
       1: m_axis_tready <= 0;
+      3: m_axis_tready <= mready_budget > 0;
       default: m_axis_tready <= ($urandom % 100) < mready_percent;
     endcase
   end
 
   always @(posedge fab_clk) begin
+    bit finishing;
+    finishing = readback_owed > 0;
     if (ingest_in_reset && core_rst_n && fab_rst_n)
       on_ingest_release();
     if (ingest_clearing && !ingest_in_reset && s_axis_tready === 1'b1)
@@ -754,16 +812,16 @@ module lanark_atx_tb;
       offer_valid = 0;
     end
 
-    // read-back handshake and stability
-    if (m_hold_valid && !readback_lenient && (m_axis_tvalid !== 1'b1 || m_axis_tdata !== m_hold_data || m_axis_tlast !== m_hold_last))
-      fail("m_axis word changed or withdrawn before it was taken");
-    m_hold_valid = 0;
-    if (m_axis_tvalid && !m_axis_tready && fab_rst_n && core_rst_n) begin
-      m_hold_valid = 1;
-      m_hold_data = m_axis_tdata;
-      m_hold_last = m_axis_tlast;
-    end
+    // no new read-back in core_rst_n
+    if (readback_closed && !readback_cut_fab && m_axis_tvalid === 1'b1 && readback_owed == 0)
+      fail("m_axis offered a read-back word after core_rst_n had acted, beyond the packet already offered");
+
+    // read-back handshake
     if (m_axis_tvalid && m_axis_tready) begin
+      if (mready_budget > 0)
+        mready_budget--;
+      if (readback_owed > 0)
+        readback_owed--;
       if (readback_phase == 0) begin
         if (m_axis_tlast && !readback_lenient)
           fail("m_axis_tlast high on word 0 of a read-back");
@@ -782,12 +840,14 @@ module lanark_atx_tb;
       if (s_axis_tready !== 1'b0 || s_axis_dest_ready !== 9'd0)
         fail($sformatf("ingest ready high during reset (tready %b, dest_ready %b)", s_axis_tready, s_axis_dest_ready));
     end
-    if ((ingest_in_reset || ingest_clearing) && fab_cycle > ingest_close_cycle + 8 && m_axis_tvalid !== 1'b0)
+    if ((ingest_in_reset || ingest_clearing) && readback_cut_fab && fab_cycle > ingest_close_cycle + 8 && m_axis_tvalid !== 1'b0)
       fail("m_axis_tvalid high during a reset or clear");
+    if (readback_cut_cycle >= 0 && fab_cycle > readback_cut_cycle)
+      readback_cut(m_axis_tvalid === 1'b1 && m_axis_tready !== 1'b1);
 
     // ports open after reset
     if (open_deadline >= 0) begin
-      if (fab_cycle - open_release < ingest_earliest && (s_axis_tready !== 1'b0 || s_axis_dest_ready !== 9'd0 || m_axis_tvalid !== 1'b0))
+      if (fab_cycle - open_release < ingest_earliest && (s_axis_tready !== 1'b0 || s_axis_dest_ready !== 9'd0 || m_axis_tvalid !== 1'b0 && !finishing))
         fail($sformatf("ingest or read-back open %0d fab_clk cycles after reset, earliest %0d", fab_cycle - open_release, ingest_earliest));
       if (s_axis_tready === 1'b1)
         open_seen = 1;
@@ -963,6 +1023,8 @@ module lanark_atx_tb;
 
     w = rx[i];
     rx[i].delete();
+    if (order_log_on)
+      order_log[i].push_back(w[0]);
     length = w[1];
     h = rx_h0[i];
     kind = w[0][15:8];
@@ -1472,7 +1534,9 @@ module lanark_atx_tb;
       ingest_close_cycle = fab_cycle;
     end
     ingest_clearing = 1;
-    readback_lenient = 1;
+    readback_lenient = fab_clearing || !fab_rst_n;
+    readback_cut_fab = fab_clearing || !fab_rst_n;
+    readback_cut_cycle = ingest_close_cycle + 8;
     open_deadline = -1;
     offer_valid = 0;
   endfunction
@@ -1507,14 +1571,7 @@ module lanark_atx_tb;
     ingest_clearing = 0;
     fab_clearing = 0;
     core_clearing = 0;
-    expect_tag.delete();
-    expect_kind.delete();
-    expect_value.delete();
-    expect_alt.delete();
-    expect_status.delete();
-    expect_addr.delete();
-    readback_phase = 0;
-    readback_lenient = 0;
+    readback_closed = 0;
   endfunction
 
   // assert a combination of resets; lengths in cycles of each domain
@@ -1663,14 +1720,13 @@ module lanark_atx_tb;
 
     // table depth from CAPABILITY
     // the reader's row limit for a replay that starts at the write pointer (1024 words back) is
-    // never reached at depth 8, since eight packets of at most 118 words span 944 words. Sixteen
-    // 64-word packets reach it at depth 16, but a bench may not override LUT_DEPTH, so no run does.
-    // Even there a limit one row high only reads a row that the replay ends before sending.
+    // never reached at depth 8, since eight packets of at most 118 words span 944 words. Only the
+    // window_row run, built with BENCH_LUT_DEPTH, reaches it and the row being filled.
     if (!lut_depth_read) begin
       bit [31:0] value;
       cfg_read_capture(16'h0001, value);
-      if (value != 8)
-        fail($sformatf("CAPABILITY %08x, LUT_DEPTH is 8", value));
+      if (value != design_lut_depth)
+        fail($sformatf("CAPABILITY %08x, LUT_DEPTH is %0d", value, design_lut_depth));
       if (value[7:0] != 0 && value[31:8] == 0)
         lut_depth = value[7:0];
       lut_depth_read = 1;
@@ -3271,6 +3327,501 @@ module lanark_atx_tb;
     end
   endtask
 
+  // H0 order for requests waiting one behind another
+  // each request but the last ends its replay after one packet, and a miss adds a packet to the table
+  function automatic void order_expect(int i, int table_end, int numbers[$], ref bit [15:0] expected[$]);
+    bit [15:0] entries[$];
+    int next;
+    expected.delete();
+    for (int k = table_end - lut_depth; k < table_end; k++)
+      if (k >= 0)
+        entries.push_back(history[i][k].words[0]);
+    next = history[i][table_end - 1].seq + 1;
+    foreach (numbers[r]) begin
+      int hit;
+      hit = -1;
+      foreach (entries[k])
+        if (entries[k][7:0] == numbers[r][7:0])
+          hit = k;
+      if (hit < 0) begin
+        expected.push_back({8'hf1, 8'(next)});
+        entries.push_back({8'hf1, 8'(next)});
+        if (entries.size() > lut_depth)
+          void'(entries.pop_front());
+        next++;
+      end else if (r + 1 < numbers.size()) begin
+        expected.push_back(entries[hit]);
+      end else begin
+        for (int k = hit; k < entries.size(); k++)
+          expected.push_back(entries[k]);
+      end
+    end
+  endfunction
+
+  function automatic string h0_text(bit [15:0] words[$]);
+    string text;
+    text = "";
+    foreach (words[k])
+      text = {text, $sformatf(" %04x", words[k])};
+    return text;
+  endfunction
+
+  function automatic string word_text(bit [31:0] words[$]);
+    string text;
+    text = "";
+    foreach (words[k])
+      text = {text, $sformatf(" %08x", words[k])};
+    return text;
+  endfunction
+
+  function automatic void order_check(int i, int first, bit [15:0] expected[$], string what);
+    bit [15:0] got[$];
+    bit same;
+    for (int k = first; k < order_log[i].size(); k++)
+      got.push_back(order_log[i][k]);
+    same = got.size() == expected.size();
+    foreach (got[k])
+      if (same && got[k] != expected[k])
+        same = 0;
+    if (!same)
+      fail($sformatf("lane %0d %s: H0 words at the pins%s, expected%s", i, what, h0_text(got), h0_text(expected)));
+  endfunction
+
+  function automatic bit upstream_busy();
+    for (int i = 0; i < lanes; i++)
+      if (up_queue[i].size() > 0 || up_busy[i] || up_last_pending[i] || up_gap[i] > 0)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic wait_underrun(int i, int words);
+    for (int guard = 0; guard < 3000 && rx[i].size() < 4 + words; guard++)
+      @(negedge core_clk);
+    if (rx[i].size() < 4 + words)
+      fail($sformatf("lane %0d did not start a packet on %0d payload words", i, words));
+  endtask
+
+  // requests and reads waiting together
+  task automatic run_ordering();
+    bring_up();
+    order_log_on = 1;
+    if (part == 0 || part == 1)
+      held_requests();
+    if (part == 0 || part == 2)
+      held_reads();
+    if (part == 0 || part == 3)
+      stopped_clock_requests();
+    order_log_on = 0;
+    wait_quiet();
+    check_registers();
+  endtask
+
+  // two requests behind an underrun
+  // table entries on lanes 0 to 3, a missing number first or second on lanes 4 to 7
+  task automatic held_requests();
+    int numbers [8][$];
+    int first [8];
+    int table_end [8];
+    int sequence_start [8];
+    bit [15:0] expected[$];
+
+    for (int i = 0; i < lanes; i++)
+      lane_setup(i, 44, 0, 8'h2c, 1, 1);
+    cfg_sync();
+    for (int i = 0; i < lanes; i++) begin
+      sequence_start[i] = next_seq[i];
+      push_words(i, 44 * 4, 1);
+    end
+    for (int i = 0; i < lanes; i++)
+      wait_lane_idle(i);
+
+    numbers[0] = '{1, 2};
+    numbers[1] = '{3, 0};
+    numbers[2] = '{2, 2};
+    numbers[3] = '{0, 4};
+    numbers[4] = '{1, 150};
+    numbers[5] = '{120, 2};
+    numbers[6] = '{3, 100};
+    numbers[7] = '{0, 200};
+    for (int i = 0; i < lanes; i++) begin
+      foreach (numbers[i][k])
+        numbers[i][k] = (numbers[i][k] + sequence_start[i]) & 255;
+      table_end[i] = history[i].size() + 1;
+      first[i] = order_log[i].size();
+      push_words(i, 22, 0);
+    end
+    for (int i = 0; i < lanes; i++)
+      wait_underrun(i, 22);
+    for (int i = 0; i < lanes; i++)
+      foreach (numbers[i][n])
+        send_frame(i, 4'h1, numbers[i][n], $urandom);
+    up_wait_all();
+    wait_core(60);
+
+    // rest of the line
+    for (int i = 0; i < lanes; i++)
+      push_words(i, 22, 1);
+    for (int i = 0; i < lanes; i++)
+      wait_lane_idle(i);
+    up_wait_all();
+
+    for (int i = 0; i < lanes; i++) begin
+      if (history[i].size() < table_end[i]) begin
+        fail($sformatf("lane %0d never finished the packet held by the underrun", i));
+        continue;
+      end
+      order_expect(i, table_end[i], numbers[i], expected);
+      expected.push_front(history[i][table_end[i] - 1].words[0]);
+      order_check(i, first[i], expected, $sformatf("requests for %0d then %0d while packet %0d waits in an underrun",
+                                                   numbers[i][0], numbers[i][1], history[i][table_end[i] - 1].seq));
+      if (i == 0)
+        $display("ordering: lane 0 asked for %0d then %0d, expected H0 words%s", numbers[0][0], numbers[0][1], h0_text(expected));
+    end
+  endtask
+
+  // reads behind an underrun, then host writes
+  task automatic held_reads();
+    int reads [8][$];
+    int first [8];
+    int sequence_start [8];
+    int last_read;
+    bit [15:0] expected[$];
+
+    for (int i = 0; i < lanes; i++) begin
+      for (int n = 0; n < 2 + i % 3; n++)
+        reads[i].push_back(i == 6 ? (n == 0 ? 25 : 12) : (7 * i + 13 * n + 3) % 64);
+      foreach (reads[i][n])
+        cfg_write(16'h1000 + 16'h40 * i + reads[i][n], {8'h5e, 8'(i), 8'(n), 8'(reads[i][n])});
+      lane_setup(i, 47, 0, 8'h2d, 1, 1);
+    end
+    cfg_sync();
+    for (int i = 0; i < lanes; i++) begin
+      first[i] = order_log[i].size();
+      sequence_start[i] = next_seq[i];
+      push_words(i, 23, 0);
+    end
+    for (int i = 0; i < lanes; i++)
+      wait_underrun(i, 23);
+    for (int i = 0; i < lanes; i++)
+      foreach (reads[i][n])
+        send_frame(i, 4'h3, reads[i][n], $urandom);
+    up_wait_all();
+
+    last_read = 0;
+    for (int i = 0; i < lanes; i++)
+      foreach (messages[i][m])
+        if (messages[i][m].kind == 3 && messages[i][m].t > last_read)
+          last_read = messages[i][m].t;
+    // each read is executed within 16 cycles of reaching the crossing output, so these writes follow it
+    while (core_cycle < last_read + 40)
+      @(negedge core_clk);
+    for (int i = 0; i < lanes; i++)
+      foreach (reads[i][n])
+        cfg_write(16'h1000 + 16'h40 * i + reads[i][n], {8'ha7, 8'(i), 8'(n), 8'(reads[i][n])});
+    cfg_sync();
+    wait_core(100);
+
+    // rest of the line and three more
+    for (int i = 0; i < lanes; i++)
+      push_words(i, 24 + 47 * 3, 1);
+    for (int i = 0; i < lanes; i++)
+      wait_lane_idle(i);
+
+    for (int i = 0; i < lanes; i++) begin
+      expected.delete();
+      expected.push_back({8'h2d, 8'(sequence_start[i])});
+      foreach (reads[i][n])
+        expected.push_back({8'hf0, 8'(sequence_start[i] + 1 + n)});
+      for (int n = 0; n < 3; n++)
+        expected.push_back({8'h2d, 8'(sequence_start[i] + 1 + reads[i].size() + n)});
+      order_check(i, first[i], expected, $sformatf("%0d tunneled reads held behind a video packet, later lines sent after they were executed",
+                                                   reads[i].size()));
+    end
+    $display("ordering: tunneled reads last at the crossing output in cycle %0d, host writes to their words from cycle %0d", last_read, last_read + 40);
+  endtask
+
+  // requests while core_clk is stopped
+  task automatic stopped_clock_requests();
+    int numbers [8][$];
+    int first [8];
+    int table_end [8];
+    bit [15:0] expected[$];
+    realtime stopped;
+
+    for (int i = 0; i < lanes; i++)
+      lane_setup(i, 47, 0, 8'h2e, 1, 1);
+    cfg_sync();
+    for (int i = 0; i < lanes; i++)
+      push_words(i, 47 * 8, 1);
+    for (int i = 0; i < lanes; i++)
+      wait_lane_idle(i);
+
+    for (int i = 0; i < lanes; i++) begin
+      int n;
+      n = next_seq[i];
+      case (i)
+        0: numbers[i] = '{n - 3, n - 5, n - 5};
+        1: numbers[i] = '{n - 2, n - 6};
+        2: numbers[i] = '{n - 6, n - 2, n - 1};
+        3: numbers[i] = '{n - 4, n + 90};
+        4: numbers[i] = '{n + 90, n - 4};
+        5: numbers[i] = '{n - 1, n - 1, n - 8};
+        6: numbers[i] = '{n - 7, n + 90, n - 3};
+        default: numbers[i] = '{n - 8, n - 8};
+      endcase
+      foreach (numbers[i][k])
+        numbers[i][k] = numbers[i][k] & 255;
+      table_end[i] = history[i].size();
+      first[i] = order_log[i].size();
+    end
+
+    @(negedge core_clk);
+    core_clock_on = 0;
+    stopped = $realtime;
+    for (int i = 0; i < lanes; i++)
+      foreach (numbers[i][k])
+        send_frame(i, 4'h1, numbers[i][k], $urandom);
+    while (upstream_busy())
+      #(up_period);
+    #(4 * up_period);
+    core_clock_on = 1;
+    $display("ordering: core_clk stopped for %0.0f ns in cycle %0d while the requests arrived", $realtime - stopped, core_cycle);
+    up_wait_all();
+    for (int i = 0; i < lanes; i++)
+      wait_lane_idle(i);
+
+    for (int i = 0; i < lanes; i++) begin
+      string asked;
+      order_expect(i, table_end[i], numbers[i], expected);
+      asked = "";
+      foreach (numbers[i][k])
+        asked = {asked, $sformatf(" %0d", numbers[i][k])};
+      order_check(i, first[i], expected, $sformatf("requests for%s sent while core_clk was stopped", asked));
+    end
+  endtask
+
+  // read-back across resets
+  task automatic run_readback();
+    int tag;
+    int lengths [12] = '{8, 8, 20, 20, 40, 40, 12, 12, 30, 30, 16, 24};
+    int rises [12] = '{2, 3, 12, 6, 30, 45, 70, 60, 20, 25, 1, 90};
+    bit [15:0] reads [7] = '{16'h0133, 16'h0113, 16'h0133, 16'h0133, 16'h01d3, 16'h0193, 16'h01b3};
+    bit [15:0] address;
+    bit [31:0] value;
+    int answered;
+    int carried;
+
+    bring_up();
+
+    // fab_rst_n with a read waiting for room
+    if (part == 0 || part == 1) begin
+      mready_mode = 1;
+      foreach (reads[n])
+        void'(cfg_read(reads[n]));
+      while (pending[15].size() > 0 || offer_valid)
+        @(posedge fab_clk);
+      wait_fab(100);
+      apply_resets(0, 1, 0, 8, 14);
+
+      // only the ID read answered after it
+      readback_log.delete();
+      readback_logging = 1;
+      wait_ingest_open();
+      null_all();
+      mready_mode = 0;
+      cfg_read_wait(16'h0000, value);
+      wait_fab(200);
+      readback_logging = 0;
+      if (readback_log.size() != 1 || readback_log[0] != 32'h00000000)
+        fail($sformatf("read-backs after fab_rst_n with a read of 01d3 waiting for room: word 0%s, expected only 00000000 of the ID read",
+                       word_text(readback_log)));
+    end
+
+    // fab_rst_n swept across a read
+    // shadow and plain reads in turn, first with room in the read-back queue, then behind a full one
+    if (part == 0 || part == 2) begin
+      answered = 0;
+      for (int full = 0; full < bound[2]; full++)
+        for (int k = 0; k < bound[26]; k++) begin
+          address = k % 2 == 0 ? 16'h1000 + 16'h40 * (k % 8) + k : 16'h0005;
+          cfg_write(address, {16'hd00d, 16'(k)});
+          cfg_sync();
+          if (full) begin
+            mready_mode = 1;
+            for (int n = 0; n < bound[4]; n++)
+              void'(cfg_read(16'h0003));
+            while (pending[15].size() > 0 || offer_valid)
+              @(posedge fab_clk);
+            wait_fab(40);
+          end
+
+          tag = cfg_read(address);
+          while (pending[15].size() > 0 || offer_valid)
+            @(posedge fab_clk);
+          repeat (k) @(posedge fab_clk);
+          apply_resets(0, 1, 0);
+          answered += read_done.exists(tag);
+
+          readback_log.delete();
+          readback_logging = 1;
+          wait_ingest_open();
+          null_all();
+          mready_mode = 0;
+          cfg_read_wait(16'h0000, value);
+          wait_fab(60);
+          readback_logging = 0;
+          if (readback_log.size() != 1 || readback_log[0] != 32'h00000000)
+            fail($sformatf("read-backs after fab_rst_n %0d fab_clk cycles after a read of %04x was taken%s: word 0%s, expected only 00000000 of the ID read",
+                           k, address, full ? " behind a full read-back queue" : "", word_text(readback_log)));
+        end
+      $display("readback: %0d of %0d reads swept across fab_rst_n were answered before it", answered, 2 * 26);
+    end
+
+    // core_rst_n alone with a read-back on m_axis
+    // word 1 waits in odd rounds, and two more reads are queued in every third
+    if (part == 0 || part == 3) begin
+      carried = 0;
+      for (int n = 0; n < bound[12]; n++) begin
+        bit word1_waits;
+        int guard;
+        word1_waits = n % 2;
+        cfg_write(16'h0005, 32'h5ca10000 + n);
+        cfg_sync();
+        mready_budget = word1_waits;
+        mready_mode = word1_waits ? 3 : 1;
+        tag = cfg_read(16'h0005);
+        if (n % 3 == 2) begin
+          void'(cfg_read(16'h0000));
+          void'(cfg_read(16'h0001));
+        end
+
+        guard = 0;
+        while (!(m_axis_tvalid === 1'b1 && readback_phase == word1_waits) && guard < 200) begin
+          @(posedge fab_clk);
+          guard++;
+        end
+        wait_fab(6);
+        fork
+          apply_resets(1, 0, 0, lengths[n]);
+          begin
+            wait_fab(rises[n]);
+            mready_mode = 0;
+          end
+        join
+        carried += readback_owed_at_cut > 0;
+
+        guard = 0;
+        while (!read_done.exists(tag) && guard < 400) begin
+          @(posedge fab_clk);
+          guard++;
+        end
+        // a fab_rst_n clears what is left, so that the next round starts clean
+        if (!read_done.exists(tag)) begin
+          fail($sformatf("read-back of 0005 with word %0d on m_axis at core_rst_n (%0d core_clk cycles, m_axis_tready rising %0d fab_clk cycles in) never completed",
+                         word1_waits, lengths[n], rises[n]));
+          apply_resets(0, 1, 0);
+        end
+
+        wait_ingest_open();
+        null_all();
+        cfg_read_wait(16'h0000, value);
+      end
+      $display("readback: %0d of 12 core_rst_n rounds left a packet on m_axis to finish after the reset had acted", carried);
+    end
+    wait_quiet();
+    check_registers();
+  endtask
+
+  // replays from the row being filled and around it
+  task automatic run_window_row();
+    int newest [8];
+    int back [8];
+    int lead [8];
+    int start [8];
+    int asked [8];
+    int replayed [8];
+
+    bring_up();
+    if (lut_depth < 9) begin
+      fail($sformatf("window_row needs LUT_DEPTH 9 or more, so that nine packets can span 1022 words; CAPABILITY gives %0d", lut_depth));
+      return;
+    end
+
+    // newest word at each row position, first word 1021 to 1024 words back
+    // three of the sixteen start in the row being filled, after the write position
+    for (int round = 0; round < bound[2]; round++) begin
+      for (int i = 0; i < lanes; i++) begin
+        newest[i] = 2 * round + i / 4;
+        back[i] = 1021 + i % 4;
+      end
+
+      // row offset from a short packet
+      for (int i = 0; i < lanes; i++) begin
+        lead[i] = 1;
+        while ((committed[i] + lead[i] + 6) % 4 != ((newest[i] + 1 - back[i]) & 3))
+          lead[i]++;
+        lane_setup(i, lead[i], 0, 8'h34, 1, 1);
+      end
+      cfg_sync();
+      for (int i = 0; i < lanes; i++)
+        push_words(i, lead[i], 1);
+      for (int i = 0; i < lanes; i++)
+        wait_lane_idle(i);
+
+      // eight full packets
+      for (int i = 0; i < lanes; i++) begin
+        start[i] = committed[i];
+        lane_setup(i, 112, 0, 8'h35, 1, 1);
+      end
+      cfg_sync();
+      for (int i = 0; i < lanes; i++)
+        push_words(i, 112 * 8, 1);
+      for (int i = 0; i < lanes; i++)
+        wait_lane_idle(i);
+
+      // last packet of the span
+      for (int i = 0; i < lanes; i++)
+        lane_setup(i, back[i] - 8 * 118 - 6, 0, 8'h36, 1, 1);
+      cfg_sync();
+      for (int i = 0; i < lanes; i++)
+        push_words(i, back[i] - 8 * 118 - 6, 1);
+      for (int i = 0; i < lanes; i++)
+        wait_lane_idle(i);
+
+      // request for the oldest of the nine
+      for (int i = 0; i < lanes; i++) begin
+        replayed[i] = replayed_packets[i];
+        if (committed[i] - start[i] != back[i] || (committed[i] - 1) % 4 != newest[i] || history[i].size() < 9) begin
+          fail($sformatf("lane %0d window set-up: oldest packet %0d words back, newest word at row position %0d", i, committed[i] - start[i], (committed[i] - 1) % 4));
+          continue;
+        end
+        asked[i] = history[i][history[i].size() - 9].seq;
+        send_frame(i, 4'h1, asked[i], $urandom);
+      end
+      up_wait_all();
+      for (int i = 0; i < lanes; i++)
+        wait_lane_idle(i);
+
+      for (int i = 0; i < lanes; i++) begin
+        replayed[i] = replayed_packets[i] - replayed[i];
+        if (replayed[i] != 9)
+          fail($sformatf("lane %0d replay of packet %0d, whose first word is %0d words back with the newest word at row position %0d: %0d of 9 packets replayed",
+                         i, asked[i], back[i], newest[i], replayed[i]));
+      end
+      $display("window_row: LUT_DEPTH %0d, newest words at row positions %0d and %0d, packets replayed %p", lut_depth, newest[0], newest[4], replayed);
+
+      // a lane that hung stays so until core_rst_n, so every round starts from one
+      up_wait_all();
+      wait_quiet();
+      check_registers();
+      apply_resets(1, 0, 0);
+      wait_ingest_open();
+      null_all();
+    end
+    wait_quiet();
+    check_registers();
+  endtask
+
   // test mode: every clock root on scan_clk, resets held off by their test-mode terms
   int scan_edge = 0;
   bit [15:0] scan_rx [8][$];
@@ -3494,6 +4045,7 @@ module lanark_atx_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("part=%d", part));
     if ($value$plusargs("period_ns=%f", core_period))
       ;
     void'($urandom(seed));
@@ -3511,6 +4063,9 @@ module lanark_atx_tb;
       "shadow": run_shadow();
       "resets": run_resets();
       "sweep": run_sweep();
+      "ordering": run_ordering();
+      "readback": run_readback();
+      "window_row": run_window_row();
       "scan": run_scan();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
