@@ -293,7 +293,7 @@ While it cannot take a read's two words, command execution stops, and the config
 ``m_axis_tready`` low therefore holds back configuration only.
 
 In ``core_rst_n`` alone (``fab_rst_n`` high, ``fab_clk`` running), a word already offered on ``m_axis`` stays, with its data and TLAST, until it is taken, and a packet whose word 0 has been offered ends with its word 1 and TLAST.
-Read-backs not yet offered are lost with the queue, and no new packet is offered until the clear ends.
+Read-backs not yet offered are lost with the queue, and no new packet is offered from 8 ``fab_clk`` cycles after the start of ``core_rst_n`` until the clear ends.
 In ``fab_rst_n``, the answer of a read that has not entered the read-back queue when the reset reaches ``core_clk`` is discarded, as is a command taken from the configuration queue whose execution has not started.
 A write command whose execution has started completes.
 
@@ -639,7 +639,7 @@ The read is executed within 16 ``core_clk`` cycles of reaching the crossing outp
 A lane holds up to four responses that wait to be sent, which the limit on waiting messages under Crossing never exceeds.
 
 Accesses of one source are executed in order.
-The order between accesses of two sources (the host and a lane, or two lanes) is free unless one access had been answered before the other reached the block.
+The order between accesses of two sources (the host and a lane, or two lanes) is free unless one access had been answered, or for a tunneled read executed, before the other reached the block.
 A host access reaches the block when its command beat is taken, and a tunneled access at the ``up_clk[i]`` edge that samples its last nibble.
 A write counts as answered once a later read of its own source has been answered.
 A word written by two sources holds the value of whichever write was executed last.
@@ -688,7 +688,7 @@ After release, each port opens as follows.
      - 8 cycles of ``fab_clk`` after the later reset rises
    * - ``m_axis``
      - within 40 cycles of ``fab_clk`` after the later of the two resets rises
-     - 8 cycles of ``fab_clk`` after the later reset rises
+     - 8 cycles of ``fab_clk`` after the later reset rises, except for a packet that finishes across ``core_rst_n`` alone (Read-back)
    * - ``up_data[4i+3:4i]``
      - within 8 ``up_clk[i]`` cycles plus 16 ``core_clk`` cycles after the later of ``core_rst_n`` and ``up_rst_n[i]`` rises, with ``up_clk[i]`` running
      - the sixth rising edge of ``up_clk[i]`` after the later reset rises, or the second if the reset came while the clear handshake after an earlier reset still ran
