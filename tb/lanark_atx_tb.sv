@@ -1068,9 +1068,11 @@ module lanark_atx_tb;
         // a miss may trail one video packet already prepared and a shadow response that waits with it
         if (entry < 0 && kind == 8'hf0 && reads_may_pass(i))
           ;
-        else if (entry < 0 && kind < 8'hf0 && r.passed == 0)
+        else if (entry < 0 && kind < 8'hf0 && r.passed == 0) begin
+          // the miss has cut any replay short, and a new line leaves only once the replay has ended
           messages[i][k].passed = 1;
-        else
+          replay_queue[i].delete();
+        end else
           fail($sformatf("lane %0d packet type %02x seq %0d started in cycle %0d while the request for %0d (%0s) waits since cycle %0d",
                          i, kind, seq, h, r.argument, entry >= 0 ? "in the table" : "not in the table", r.t));
       end
@@ -3411,6 +3413,8 @@ module lanark_atx_tb;
       held_reads();
     if (part == 0 || part == 3)
       stopped_clock_requests();
+    if (part == 0 || part == 4)
+      requests_behind_miss();
     order_log_on = 0;
     wait_quiet();
     check_registers();
@@ -3598,6 +3602,154 @@ module lanark_atx_tb;
         asked = {asked, $sformatf(" %0d", numbers[i][k])};
       order_check(i, first[i], expected, $sformatf("requests for%s sent while core_clk was stopped", asked));
     end
+  endtask
+
+  function automatic bit order_same(int i, int first, ref bit [15:0] expected[$]);
+    if (order_log[i].size() - first != expected.size())
+      return 0;
+    foreach (expected[k])
+      if (order_log[i][first + k] != expected[k])
+        return 0;
+    return 1;
+  endfunction
+
+  // H0 order for requests behind a held packet with three lines queued after it
+  // a hit ahead of a later request replays one packet, since that request ends the replay; the line
+  // after the held packet is prepared when the first miss is served and leaves ahead of that miss
+  // packet, and a second miss may or may not find the next line prepared
+  function automatic void behind_miss_expect(int i, int table_end, int numbers[$], bit line_ahead, ref bit [15:0] expected[$]);
+    bit [15:0] fresh[$];
+    bit [15:0] line_kind;
+    bit [7:0] next;
+    int lines;
+    bit missed;
+    for (int k = table_end - lut_depth; k < table_end; k++)
+      if (k >= 0)
+        fresh.push_back(history[i][k].words[0]);
+    line_kind = {fresh[fresh.size() - 1][15:8], 8'h00};
+    next = fresh[fresh.size() - 1][7:0] + 1;
+    lines = 3;
+    missed = 0;
+    expected.delete();
+    expected.push_back(fresh[fresh.size() - 1]);
+    foreach (numbers[r]) begin
+      int hit;
+      hit = -1;
+      for (int k = fresh.size() - lut_depth; k < fresh.size(); k++)
+        if (k >= 0 && fresh[k][7:0] == numbers[r][7:0])
+          hit = k;
+      if (hit >= 0 && r + 1 < numbers.size()) begin
+        expected.push_back(fresh[hit]);
+      end else if (hit >= 0) begin
+        for (int k = hit; k < fresh.size(); k++)
+          expected.push_back(fresh[k]);
+      end else begin
+        if (!missed || line_ahead) begin
+          fresh.push_back(line_kind | next);
+          expected.push_back(line_kind | next);
+          next++;
+          lines--;
+        end
+        fresh.push_back({8'hf1, next});
+        expected.push_back({8'hf1, next});
+        next++;
+        missed = 1;
+      end
+    end
+    repeat (lines) begin
+      expected.push_back(line_kind | next);
+      next++;
+    end
+  endfunction
+
+  // a second request behind a miss packet not yet built
+  // lanes 0 to 3 send a miss and a second request, lanes 4 to 7 a hit first; round 0 ends on hits, round 1 on misses
+  task automatic requests_behind_miss();
+    int numbers [8][$];
+    int first [8];
+    int table_end [8];
+    int ahead;
+    bit [15:0] expected[$];
+    bit [15:0] alternative[$];
+
+    for (int i = 0; i < lanes; i++)
+      lane_setup(i, 40, 0, 8'h2f, 1, 1);
+    cfg_sync();
+    for (int i = 0; i < lanes; i++)
+      push_words(i, 40 * 7, 1);
+    for (int i = 0; i < lanes; i++)
+      wait_lane_idle(i);
+
+    ahead = 0;
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < lanes; i++) begin
+        int held;
+        held = next_seq[i];
+        // in round 1, lanes 1, 3 and 6 ask second for a number that is in the table when the request
+        // arrives and pushed out by the new packets before it is served
+        case (8 * round + i)
+          0: numbers[i] = '{held + 120, held};
+          1: numbers[i] = '{held - 9, held + 1};
+          2: numbers[i] = '{held + 60, held + 2};
+          3: numbers[i] = '{held - 8, held - 5};
+          4: numbers[i] = '{held - 3, held + 90, held + 1};
+          5: numbers[i] = '{held, held - 12, held + 2};
+          6: numbers[i] = '{held - 7, held + 200, held - 4};
+          7: numbers[i] = '{held - 1, held + 33, held - 1};
+          8: numbers[i] = '{held + 120, held + 121};
+          9: numbers[i] = '{held - 9, held - 6};
+          10: numbers[i] = '{held + 60, held + 60};
+          11: numbers[i] = '{held - 8, held - 7};
+          12: numbers[i] = '{held - 3, held + 90, held + 91};
+          13: numbers[i] = '{held, held - 12, held - 12};
+          14: numbers[i] = '{held - 7, held + 200, held - 6};
+          default: numbers[i] = '{held - 1, held + 33, held + 130};
+        endcase
+        foreach (numbers[i][k])
+          numbers[i][k] = numbers[i][k] & 255;
+        table_end[i] = history[i].size() + 1;
+        first[i] = order_log[i].size();
+        push_words(i, 20, 0);
+      end
+      for (int i = 0; i < lanes; i++)
+        wait_underrun(i, 20);
+      for (int i = 0; i < lanes; i++)
+        foreach (numbers[i][n])
+          send_frame(i, 4'h1, numbers[i][n], $urandom);
+      up_wait_all();
+      wait_core(60);
+
+      // rest of the held line and three more in full beats
+      for (int i = 0; i < lanes; i++)
+        push_words(i, 20 + 40 * 3, 1);
+      for (int i = 0; i < lanes; i++)
+        wait_lane_idle(i);
+
+      for (int i = 0; i < lanes; i++) begin
+        string asked;
+        int waiting;
+        waiting = 0;
+        foreach (messages[i][m])
+          waiting += messages[i][m].kind == 1;
+        if (waiting != 0 || stream[i].size() != 0 || history[i].size() < table_end[i]) begin
+          fail($sformatf("lane %0d stopped with %0d requests unserved and %0d line words unsent", i, waiting, stream[i].size()));
+          continue;
+        end
+        asked = "";
+        foreach (numbers[i][k])
+          asked = {asked, $sformatf(" %0d", numbers[i][k])};
+        behind_miss_expect(i, table_end[i], numbers[i], 0, expected);
+        behind_miss_expect(i, table_end[i], numbers[i], 1, alternative);
+        if (!order_same(i, first[i], alternative))
+          order_check(i, first[i], expected, $sformatf("requests for%s while packet %0d waits in an underrun with three lines behind it%s",
+                                                       asked, history[i][table_end[i] - 1].seq, round == 0 ? "" : {" (or", h0_text(alternative), ")"}));
+        else if (round == 1)
+          ahead++;
+        if (i == 4)
+          $display("ordering: round %0d lane 4 asked for%s, H0 words with the next line ahead of each miss%s", round, asked, h0_text(alternative));
+      end
+    end
+    $display("ordering: the next line left ahead of the second miss packet on %0d of %0d lanes", ahead, lanes);
   endtask
 
   // read-back across resets
