@@ -200,6 +200,22 @@ proc balance_clock_leaves {clock corner slew_ps} {
 # In run 12 one fab_clk leaf drove 26 registers at its own place and 4 more 25 um away, which saw 101.5 ps of
 # slew at TT against 60; the clock tree stage splits only leaves wider than 60 um.
 source $scripts/clock_tree.tcl
+# The clock tree stage names a split leaf's copies <leaf>_split0 and up, and this round can split such a leaf
+# again, so a clock cell or net whose name is taken gets a suffix.
+rename clock_cell stage_clock_cell
+rename clock_net stage_clock_net
+proc clock_cell {master name x y} {
+  set block [ord::get_db_block]
+  set free $name
+  for {set index 1} {[$block findInst $free] ne "NULL"} {incr index} { set free ${name}_eco$index }
+  return [stage_clock_cell $master $free $x $y]
+}
+proc clock_net {name} {
+  set block [ord::get_db_block]
+  set free $name
+  for {set index 1} {[$block findNet $free] ne "NULL"} {incr index} { set free ${name}_eco$index }
+  return [stage_clock_net $free]
+}
 # Sinks split at the widest gap along the longer side until each group spans at most limit, so that a few
 # far sinks leave the leaf's main group without splitting it.
 proc split_at_gaps {sinks limit} {
