@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by readers who had no part in it and were given only the requirements and the plan.
 Each worked concrete cases through it and reported only faults that a failing case shows.
-A second reading of the plan and the requirements found cases S1 to S5, and the Murphi models of the retransmission protocol found M1 and M2.
+A second reading of the plan and the requirements found cases S1 to S6, and the Murphi models of the retransmission protocol found M1 and M2.
 Every fix below is in the specification and the interface document, and the last column names the test or run that covers it.
 
 .. list-table::
@@ -100,6 +100,11 @@ Every fix below is in the specification and the interface document, and the last
      - high
      - Parity counts as part of the packet, and the match and first read are done during the parity, so the first replayed word follows the last parity word with no idle cycle.
      - bench ``test=replay`` (requests in every cycle of the parity)
+   * - S6
+     - ``core_rst_n`` alone, with ``fab_clk`` running and ``m_axis_tready`` low: the read-back clear withdraws an offered word 4 to 5 ``fab_clk`` cycles later without a handshake, against AXI4-Stream, and when word 0 was taken before the reset, word 1 never comes and the NoC sees a packet of three words.
+     - high
+     - A packet is read from the queue whole and its second word held on the ``fab_clk`` side, so an offered word stays until taken and an offered packet ends with its TLAST. No new packet is offered once the reset has acted.
+     - bench ``test=readback`` (``core_rst_n`` alone with word 0 or word 1 waiting); the bench's ``m_axis`` stability assertion in every run
    * - M1
      - The plan's rule that the first replayed word follows the last parity word with no idle cycle: a request that reaches the crossing output in the last two parity cycles is matched too late for that, since match, read and capture take 3 cycles (counterexample of the replay pipeline model).
      - low
@@ -110,6 +115,41 @@ Every fix below is in the specification and the interface document, and the last
      - medium
      - The response queue is emptied when the pointer moves, and only the read still in the SRAM is dropped by its epoch bit.
      - bench ``test=replay`` (a request during a replay with the reader ahead); the replay pipeline model
+
+Ordering after RTL freeze
+-------------------------
+
+Cases O1 to O4 were found at the ports with legal input on the RTL frozen at a62f3a3, and each was repaired in the RTL and laid out again in run 18.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - A packet waits in underrun while requests for 1 and then 2 arrive. The second request is matched while the first replay is still being fetched, empties the response queue and restarts the replay, so packet 1 is never replayed. With ``core_clk`` stopped, only the last of several requests is served.
+     - high
+     - A request is matched only once the answer to the lane's previous request has started: its first replayed word taken by the mux, or its miss packet built. The waiting request holds back no header meanwhile, so the first replay can start.
+     - bench ``test=ordering`` (two requests behind a held packet on every lane, hit and miss in both orders; requests reaching idle lanes while ``core_clk`` is stopped); reference model test of two queued requests
+   * - O2
+     - At ``LUT_DEPTH`` 9 and above, a replay that starts in the window row being filled, after the write position, reads one row and waits for the rest, so the lane hangs with ``LANE_STATUS`` 7 until ``core_rst_n``.
+     - high
+     - Such a start reads the whole window, and the row being filled last again for its new words.
+     - ``make bench-depth`` (``test=window_row`` at ``LUT_DEPTH`` 32, starts 1021 to 1024 words back at every row position)
+   * - O3
+     - Two tunneled reads wait behind a packet held in underrun. The engine holds one response per lane, so the second read is executed only after the first response has left, and a video packet goes between the responses. The late read can return a host write that reached the block after it.
+     - high
+     - Four response places per lane, each kept for a read as it is taken, so every read is executed within 16 cycles. A read on its way holds back the lane's next video packet.
+     - bench ``test=ordering`` (two to four reads behind a held packet, host writes to the same words after the reads)
+   * - O4
+     - ``fab_rst_n`` while a read waits in the command executor for read-back room: after the clear, the answer is pushed into the empty queue and reaches the host after the reset, so every later answer is paired with the wrong read.
+     - high
+     - ``fab_rst_n`` seen in ``core_clk`` discards a command waiting in the dispatcher and the answer of a read not yet in the read-back queue. A write already started completes.
+     - bench ``test=readback`` (the failing case, and ``fab_rst_n`` swept over 26 offsets after a read is taken, with and without read-back room)
 
 Clock tree of run 17
 --------------------
@@ -147,7 +187,7 @@ Because this changes the cells that every gate enable and every tap drives, case
      - The clock tree stage balances the domains in shift mode by query, and sizes the forwarded clocks against their lane's registers again, after the tree is built.
      - sign-off hold in shift mode (run 17: +9.5 ps at SS, +11.2 ps at FF); ``make check-lanes`` (run 17: pass)
    * - C5
-     - The ICGx8DC's GDS draws V1 shapes inside the cell that its LEF does not list, so the router can put a pin's access via too close to one. Run 17's sign-off DRC found one such pair (V1.S.2, corner to corner) on the clock pin of ``u_cfg_ctrl.u_cg.u_icg_copy97``.
+     - The kit's DRC deck asks 23 nm corner to corner between two V1s that both carry an M2 end cap (V1.S.2), while the technology LEF gives the router 18 nm. The ICGx8DC draws twelve V1s in its pins, so a router via on a pin can land between the two. Run 17's sign-off DRC found one such pair on the clock pin of ``u_cfg_ctrl.u_cg.u_icg_copy97``, 18.4 nm from one of the cell's own V1s.
      - high
-     - None yet. A run-time copy of the LEF with those V1s as obstructions, or an ECO that moves the access vias, would avoid it. The marker stands in ``signoff/pending``.
-     - sign-off drc (run 17: 1 marker)
+     - While the detailed router runs, in the route stage and in each ECO round, every V1 of every placed cell (pins and obstructions) is covered by an obstruction 5 nm larger on each side, and the obstructions are removed before the database is written (flow/scripts/cut_keepout.tcl).
+     - sign-off drc (run 18)

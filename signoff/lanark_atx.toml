@@ -46,7 +46,7 @@ reason = "asynchronous reset pins, each through a two-stage reset synchronizer i
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ingest_fifo.g_rptr[*].u_rptr.binary[4]", "u_ingest_fifo.g_rptr[*].u_rptr.gray", "u_ingest_fifo.g_wptr[*].u_wptr.binary[4]", "u_ingest_fifo.g_wptr[*].u_wptr.gray", "u_ingest_fifo.u_cfg_rptr.binary[2]", "u_ingest_fifo.u_cfg_rptr.gray", "u_ingest_fifo.u_cfg_wptr.binary[2]", "u_ingest_fifo.u_cfg_wptr.gray", "u_ingest_fifo.u_clear_read.req", "u_ingest_fifo.u_clear_write.ack", "u_ingest_rx.u_cnt_bad_dest.gray", "u_ingest_rx.u_cnt_dropped.binary[7]", "u_ingest_rx.u_cnt_dropped.gray", "u_ingest_rx.u_cnt_format.binary[7]", "u_ingest_rx.u_cnt_format.gray", "u_readback_tx.read_gray", "u_readback_tx.read_ptr[3]", "u_readback_tx.u_clear_read.req", "u_readback_tx.u_clear_write.ack", "u_readback_tx.write_gray", "u_readback_tx.write_ptr[3]", "u_up_rx_*.alive_toggle", "u_up_rx_*.crc_toggle", "u_up_rx_*.frame_toggle", "u_up_rx_*.u_clear_read.req", "u_up_rx_*.u_clear_write.ack", "u_up_rx_*.write_gray", "u_up_rx_*.write_ptr[2]"]
+from = ["u_ingest_fifo.g_rptr[*].u_rptr.binary[4]", "u_ingest_fifo.g_rptr[*].u_rptr.gray", "u_ingest_fifo.g_wptr[*].u_wptr.binary[4]", "u_ingest_fifo.g_wptr[*].u_wptr.gray", "u_ingest_fifo.u_cfg_rptr.gray", "u_ingest_fifo.u_cfg_wptr.binary[2]", "u_ingest_fifo.u_cfg_wptr.gray", "u_ingest_fifo.u_clear_read.req", "u_ingest_fifo.u_clear_write.ack", "u_ingest_rx.u_cnt_bad_dest.binary[7]", "u_ingest_rx.u_cnt_bad_dest.gray", "u_ingest_rx.u_cnt_dropped.binary[7]", "u_ingest_rx.u_cnt_dropped.gray", "u_ingest_rx.u_cnt_format.binary[7]", "u_ingest_rx.u_cnt_format.gray", "u_readback_tx.read_gray", "u_readback_tx.u_clear_read.req", "u_readback_tx.u_clear_write.ack", "u_readback_tx.write_gray", "u_up_rx_*.alive_toggle", "u_up_rx_*.crc_toggle", "u_up_rx_*.frame_toggle", "u_up_rx_*.u_clear_read.req", "u_up_rx_*.u_clear_write.ack", "u_up_rx_*.write_gray", "u_up_rx_*.write_ptr[2]"]
 reason = "Gray-coded FIFO pointers and event counters, event toggles and the clear handshakes, each bit into a two-stage synchronizer; synthesis merges a Gray count's top bit with the binary count's top bit, so those binary bits appear here"
 
 [[crossing]]
