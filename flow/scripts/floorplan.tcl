@@ -26,7 +26,7 @@ if {$::env(SCAN_SWAP)} {
   source [file join [file dirname [info script]] scan_swap.tcl]
 }
 
-# outline: cells and macros fill the set share of a 1.3:1 core, long side south
+# outline: fixed at RTL freeze, where cells and macros filled 53% of a 1.3:1 core, long side south
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -38,11 +38,8 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / [setting utilization]}]
-set site_width 0.054
-set row_height 0.270
-set core_width [expr {$site_width * round(sqrt($core_area * [setting aspect_ratio]) / $site_width)}]
-set core_height [expr {$row_height * round($core_width / [setting aspect_ratio] / $row_height)}]
+set core_width [setting core_width_um]
+set core_height [setting core_height_um]
 set margin [setting core_margin_um]
 puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" $cell_area $macro_area $core_width $core_height]
 
