@@ -229,3 +229,14 @@ Overflow and DRC are given once the run reaches routing.
      - 104,416
      - 21,959
      - run17_signoff.rst, run17_clock_tree.rst
+   * - 18
+     - 15837fd to the finishing stage, 7645423 for the ECO and views, 40b7a1c for sign-off (``make signoff``, clean clone)
+     - sign-off and own checks after the ECO, RTL with the ordering repairs, V1 keep-outs in detailed routing
+     - +0.4 (sign-off, SS, lane 7 output; registers +9.8)
+     - 0
+     - all pass (shift mode +11.1 at SS)
+     - 0
+     - 0 route, 0 DRC; die area 41,397 um2 and VDD drop 3.19% missed
+     - 112,814
+     - 22,969
+     - run18_signoff.rst
