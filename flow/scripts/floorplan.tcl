@@ -38,6 +38,8 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+set site_width 0.054
+set row_height 0.270
 set core_width [setting core_width_um]
 set core_height [setting core_height_um]
 set margin [setting core_margin_um]
