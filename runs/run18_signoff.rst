@@ -64,10 +64,10 @@ Own checks: all pass. ``make check-clock``: SS 276.2 to 322.0 ps, skew 45.8 ps; 
 Die area and drop
 -----------------
 
-The floorplan sizes the core so that cells and macros fill 53% of it.
+Run 18's floorplan sized the core so that cells and macros filled 53% of it.
 The repaired RTL adds four response places per lane to the shadow engine and a held second word to the read-back queue: synthesis gives 97,573 cells against run 17's 91,572, and the floorplan stage 14,580 um2 of cells against about 13,800, so the die came out at 231.61 x 178.74 um (41,397 um2) against 227.34 x 175.5 um.
 The outline was meant to stay at its RTL-freeze size.
-Commit aefe4a8 holds it there. Placed at that commit, the same netlist fills 55.0% of the core at floorplan (the floorplan check allows 53 +- 2 points) and 55.7% of the core less the keep-out after placement (``make check-utilization``, within 3 points), with ``core_clk`` setup at -7.0 ps at placement against +20.2 ps on run 18's die; it was not routed.
+Commit 8e29352 holds it there. Placed with that outline, the same netlist fills 55.0% of the core at floorplan (the floorplan check allows 53 +- 2 points) and 55.7% of the core less the keep-out after placement (``make check-utilization``, within 3 points), with ``core_clk`` setup at -7.0 ps at placement against +20.2 ps on run 18's die; it was not routed.
 
 The drop analysis feeds VDD and VSS at the bump points that ``make power-sources`` wrote for the 227.34 x 175.5 um die.
 On run 18's larger die the worst VDD point is at the north ingest register file, 3.19% against run 17's 2.61%.

@@ -7,7 +7,7 @@ The block is one flat level, `lanark_atx`, with 12 SRAM macros.
 
 ![Placed design by unit with the SRAMs outlined and the core_clk trunk, H-tree and split taps, run 18](runs/run18_units.png)
 
-Run 18, one `make signoff` from a clean clone (commit 15837fd to the finishing stage, 7645423 for the ECO and views, 40b7a1c for sign-off), lays out the RTL with the ordering repairs (requests, shadow reads and read-back served in order across resets) and routes with V1 keep-outs around every cell's own vias. Sign-off finds no DRC marker, passes every timing, clock and crossing group, and gives `SIGNOFF FAIL` on two misses, listed in `signoff/pending`: the die area (41,397 um2 against 40,000), because the floorplan sized the outline from the larger repaired netlist (held at its RTL-freeze size since aefe4a8, placed but not yet routed), and the VDD drop (3.19% against 3%) on that larger die (runs/run18_signoff.rst). Every project check passes.
+Run 18, one `make signoff` from a clean clone (commit 15837fd to the finishing stage, 7645423 for the ECO and views, 40b7a1c for sign-off), lays out the RTL with the ordering repairs (requests, shadow reads and read-back served in order across resets) and routes with V1 keep-outs around every cell's own vias. Sign-off finds no DRC marker, passes every timing, clock and crossing group, and gives `SIGNOFF FAIL` on two misses, listed in `signoff/pending`: the die area (41,397 um2 against 40,000), because the floorplan sized the outline from the larger repaired netlist (held at its RTL-freeze size since 8e29352, placed but not yet routed), and the VDD drop (3.19% against 3%) on that larger die (runs/run18_signoff.rst). Every project check passes.
 
 No release is signed off. Release 1.2 (run 16's database and views, commit eae6302) passes `signoff run --release` (runs/run16_release.rst), but its `make check-clock` misses the `core_clk` insertion and skew limits at SS (395.9 and 93.5 ps), so it is not signed off either; its views remain the hand-off set. Release 1.1 was run 15's database (runs/run15_release.rst) and Release 1.0 run 12's (runs/run12_release.rst). Open items are listed under Status.
 
@@ -77,7 +77,7 @@ The shift round puts its hold buffers on the branches that need them (flow/scrip
 
 Open, each with its figure in `signoff/pending` or below:
 
-- Die area 41,397 um2 against 40,000 (run 18): the floorplan sizes the core from the netlist at 53%, and the repaired RTL added 5.3% of cell area. Since aefe4a8 the floorplan holds the RTL-freeze outline (227.34 x 175.5 um die), where the same netlist fills 55.0% of the core at floorplan and 55.7% of the core less the keep-out at placement, within both checks' tolerances; it has been placed, not routed.
+- Die area 41,397 um2 against 40,000 (run 18): run 18's floorplan sized the core from the netlist at 53%, and the repaired RTL added 5.3% of cell area. Since aefe4a8 the floorplan holds the RTL-freeze outline (227.34 x 175.5 um die), where the same netlist fills 55.0% of the core at floorplan and 55.7% of the core less the keep-out at placement, within both checks' tolerances; it has been placed, not routed.
 - Static drop on VDD 3.19% against 3% (run 18), at the north ingest register file, with the bump feed points written for the smaller die (run 17: 2.61%).
 - In shift mode the flow reads the inputs' hold 3.3 to 3.4 ps below sign-off at SS (run 17, runs/run17_signoff.rst, not measured again in run 18): a session with both corners holds one reference register for the port constraints, sign-off one for each corner. Between registers the two agree within 0.1 ps.
 - Each ECO round that changes anything still routes about 4,200 unchanged nets whose wires end on a routing-cell line over a pin (run 18: 6,062 in the functional round). The cause is the grid's origin against the tracks; the global router's grid origin option does not move the database's grid that the detailed router reads (runs/run17_signoff.rst).
