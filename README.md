@@ -40,7 +40,7 @@ Figures are from run 18 (runs/run18_signoff.rst): sign-off and the project's own
 | outline | about 1.3:1, long side south | 231.61 x 178.74 um die (1.30:1) | run 18 |
 | die area | 40,000 um2 at most | 41,397 um2 (missed, listed) | run 18, sign-off goals |
 | size | about 50,000 instances | 97,573 synthesized, 112,814 placed (`LUT_DEPTH` 8) | run 18 |
-| CI time | 20 minutes | 16 minutes (944 s) | `bash .ci/run` from a clean clone of 059d894, empty HOME, beside run 18's routing |
+| CI time | 20 minutes | 13 minutes (806 s) | `bash .ci/run` from a clean clone of 8e29352, empty HOME |
 
 ## Per-lane skew, Release 1.2 (run 16)
 
