@@ -23,7 +23,7 @@ help:
 	@echo "make place        synthesis, floorplan and placement under build/flow"
 	@echo "make early        signoff --early on the placed database"
 	@echo "make ci           what CI runs"
-	@echo "make views        clock trees, routing, GDS, ECO and hand-off views under build/flow and build/views"
+	@echo "make views        clock trees, routing, GDS, ECO, threshold round and hand-off views under build/flow and build/views"
 	@echo "make signoff      everything from a clean checkout to GDS, then sign-off and the own checks"
 
 bench:

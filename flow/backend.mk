@@ -1,4 +1,4 @@
-# Stages after placement: scan stitching and clock trees, routing, finishing, ECO and hand-off views.
+# Stages after placement: scan stitching and clock trees, routing, finishing, ECO, threshold round and hand-off views.
 # Run from the repository root, e.g. make -f flow/backend.mk views
 
 ifndef flow_dir
@@ -17,14 +17,15 @@ route_inputs := $(flow_dir)/4_cts.odb flow/scripts/route.tcl $(stage_helpers) $(
 finish_inputs := $(flow_dir)/5_route.odb flow/scripts/finish.tcl flow/scripts/stream.tcl $(stage_helpers) $(sdc_files)
 eco_inputs := $(stamps)/finish flow/scripts/eco.tcl flow/scripts/eco_branches.tcl flow/scripts/clock_tree.tcl flow/scripts/stream.tcl $(stage_helpers) $(sdc_files) \
 	constraints/lanark_atx.shift.sdc
-views_inputs := $(stamps)/eco flow/scripts/views.tcl flow/scripts/corners.tcl $(sdc_files) constraints/lanark_atx.shift.sdc \
+vt_inputs := $(stamps)/eco flow/scripts/vt_swap.tcl flow/scripts/corners.tcl flow/scripts/stream.tcl $(stage_helpers) $(sdc_files)
+views_inputs := $(stamps)/vt flow/scripts/views.tcl flow/scripts/corners.tcl $(sdc_files) constraints/lanark_atx.shift.sdc \
 	scripts/view_liberty.py scripts/view_abstract.py scripts/handoff_sdc.py scripts/clock_means.tcl
 final_outputs := $(flow_dir)/6_final.odb $(flow_dir)/6_final.gds $(flow_dir)/6_final.v $(flow_dir)/6_final.spef
 view_outputs := $(foreach corner,ss tt ff,$(views_dir)/lanark_atx_$(corner).lib $(views_dir)/lanark_atx_$(corner).spef) \
 	$(views_dir)/lanark_atx.lef $(views_dir)/lanark_atx.v $(views_dir)/lanark_atx.gds \
 	$(views_dir)/lanark_atx.func.sdc $(views_dir)/lanark_atx.shift.sdc
 
-.PHONY: cts route finish eco views
+.PHONY: cts route finish eco vt views
 
 cts: place
 	@if $(PYTHON) flow/stamp.py fresh $(stamps)/cts --outputs $(flow_dir)/4_cts.odb \
@@ -54,8 +55,18 @@ eco: finish
 		done && \
 		$(PYTHON) flow/stamp.py record $(stamps)/eco --settings ROUTE_THREADS=$(ROUTE_THREADS) --inputs $(eco_inputs); fi
 
+# The threshold round starts from the ECO's own database, which is copied to 6_eco.odb whenever the ECO's
+# stamp differs from the one that the copy was taken after.
+vt: eco
+	@if $(PYTHON) flow/stamp.py fresh $(stamps)/vt --outputs $(final_outputs) $(flow_dir)/6_eco.odb \
+		--inputs $(vt_inputs); then echo "vt: up to date"; else \
+		if ! cmp -s $(stamps)/eco $(stamps)/vt_base; then \
+			cp $(flow_dir)/6_final.odb $(flow_dir)/6_eco.odb && cp $(stamps)/eco $(stamps)/vt_base || exit 1; fi; \
+		$(call stage_run,$(THREADS)) flow/scripts/vt_swap.tcl > $(flow_dir)/reports/vt.log 2>&1 || { tail -40 $(flow_dir)/reports/vt.log; exit 1; } ; \
+		$(PYTHON) flow/stamp.py record $(stamps)/vt --inputs $(vt_inputs); fi
+
 # one session a corner, so that no view takes another corner's delays
-views: eco
+views: vt
 	@if $(PYTHON) flow/stamp.py fresh $(stamps)/views --outputs $(view_outputs) \
 		--inputs $(views_inputs); then echo "views: up to date"; else \
 		for corner in ss tt ff; do \
