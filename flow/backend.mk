@@ -44,12 +44,17 @@ finish: route
 	@if $(PYTHON) flow/stamp.py fresh $(stamps)/finish --outputs $(final_outputs) \
 		--inputs $(finish_inputs); then echo "finish: up to date"; else \
 		$(call stage_run,$(THREADS)) flow/scripts/finish.tcl > $(flow_dir)/reports/finish.log 2>&1 || { tail -40 $(flow_dir)/reports/finish.log; exit 1; } ; \
+		cp $(flow_dir)/6_final.odb $(flow_dir)/6_finish.odb && cp $(flow_dir)/6_final.spef $(flow_dir)/6_finish.spef || exit 1; \
 		$(PYTHON) flow/stamp.py record $(stamps)/finish --inputs $(finish_inputs); fi
 
-# the ECO rewrites the final database in place, so it follows the finish stamp rather than the files
+# The ECO rewrites the final database in place, so it follows the finish stamp rather than the files, and each
+# time it runs it starts from the finishing stage's copy (6_finish.odb and its extraction), so that an ECO that
+# was stopped or is run again begins from the same database.
 eco: finish
 	@if $(PYTHON) flow/stamp.py fresh $(stamps)/eco --outputs $(final_outputs) \
 		--settings ROUTE_THREADS=$(ROUTE_THREADS) --inputs $(eco_inputs); then echo "eco: up to date"; else \
+		cp $(flow_dir)/6_finish.odb $(flow_dir)/6_final.odb && cp $(flow_dir)/6_finish.spef $(flow_dir)/6_final.spef || \
+			{ echo "eco: no copy of the finishing stage's database; remove $(stamps)/finish and run again"; exit 1; }; \
 		for mode in func settle shift trim; do \
 			ECO_MODE=$$mode $(call stage_run,$(ROUTE_THREADS)) flow/scripts/eco.tcl > $(flow_dir)/reports/eco_$$mode.log 2>&1 || { tail -40 $(flow_dir)/reports/eco_$$mode.log; exit 1; } ; \
 		done && \
