@@ -44,20 +44,31 @@ finish: route
 	@if $(PYTHON) flow/stamp.py fresh $(stamps)/finish --outputs $(final_outputs) \
 		--inputs $(finish_inputs); then echo "finish: up to date"; else \
 		$(call stage_run,$(THREADS)) flow/scripts/finish.tcl > $(flow_dir)/reports/finish.log 2>&1 || { tail -40 $(flow_dir)/reports/finish.log; exit 1; } ; \
-		cp $(flow_dir)/6_final.odb $(flow_dir)/6_finish.odb && cp $(flow_dir)/6_final.spef $(flow_dir)/6_finish.spef || exit 1; \
+		$(call final_copy,$(flow_dir)/6_final,$(flow_dir)/6_finish); \
 		$(PYTHON) flow/stamp.py record $(stamps)/finish --inputs $(finish_inputs); fi
 
-# The ECO rewrites the final database in place, so it follows the finish stamp rather than the files, and each
-# time it runs it starts from the finishing stage's copy (6_finish.odb and its extraction), so that an ECO that
-# was stopped or is run again begins from the same database.
+# The ECO's four rounds each rewrite the final database in place. Each round starts from a copy of the previous
+# round's result (of the finishing stage's, for the first), leaves a copy of its own (6_eco_ROUND.*) and records a
+# stamp of its own, so that an ECO that was stopped goes on after the last round that ended, and one that is run
+# again never starts from a database that it has already changed. The shift round reads the settling round's
+# list of critical nets, which therefore counts among that round's outputs.
+eco_rounds := func settle shift trim
+final_copy = for ext in odb spef gds v; do cp $(1).$$ext $(2).$$ext || exit 1; done
 eco: finish
 	@if $(PYTHON) flow/stamp.py fresh $(stamps)/eco --outputs $(final_outputs) \
 		--settings ROUTE_THREADS=$(ROUTE_THREADS) --inputs $(eco_inputs); then echo "eco: up to date"; else \
-		cp $(flow_dir)/6_finish.odb $(flow_dir)/6_final.odb && cp $(flow_dir)/6_finish.spef $(flow_dir)/6_final.spef || \
-			{ echo "eco: no copy of the finishing stage's database; remove $(stamps)/finish and run again"; exit 1; }; \
-		for mode in func settle shift trim; do \
-			ECO_MODE=$$mode $(call stage_run,$(ROUTE_THREADS)) flow/scripts/eco.tcl > $(flow_dir)/reports/eco_$$mode.log 2>&1 || { tail -40 $(flow_dir)/reports/eco_$$mode.log; exit 1; } ; \
-		done && \
+		previous=$(stamps)/finish; base=$(flow_dir)/6_finish; \
+		for mode in $(eco_rounds); do \
+			extra=; if [ $$mode = settle ]; then extra=$(flow_dir)/reports/eco_settle_critical_nets.txt; fi; \
+			if $(PYTHON) flow/stamp.py fresh $(stamps)/eco_$$mode --outputs $(foreach ext,odb spef gds v,$(flow_dir)/6_eco_$$mode.$(ext)) $$extra \
+				--settings ROUTE_THREADS=$(ROUTE_THREADS) --inputs $$previous $(eco_inputs); then echo "eco $$mode: up to date"; else \
+				$(call final_copy,$$base,$(flow_dir)/6_final); \
+				ECO_MODE=$$mode $(call stage_run,$(ROUTE_THREADS)) flow/scripts/eco.tcl > $(flow_dir)/reports/eco_$$mode.log 2>&1 || { tail -40 $(flow_dir)/reports/eco_$$mode.log; exit 1; } ; \
+				$(call final_copy,$(flow_dir)/6_final,$(flow_dir)/6_eco_$$mode); \
+				$(PYTHON) flow/stamp.py record $(stamps)/eco_$$mode --settings ROUTE_THREADS=$(ROUTE_THREADS) --inputs $$previous $(eco_inputs); fi; \
+			previous=$(stamps)/eco_$$mode; base=$(flow_dir)/6_eco_$$mode; \
+		done; \
+		$(call final_copy,$$base,$(flow_dir)/6_final); \
 		$(PYTHON) flow/stamp.py record $(stamps)/eco --settings ROUTE_THREADS=$(ROUTE_THREADS) --inputs $(eco_inputs); fi
 
 # The threshold round starts from the ECO's own database, which is copied to 6_eco.odb whenever the ECO's
