@@ -240,3 +240,14 @@ Overflow and DRC are given once the run reaches routing.
      - 112,814
      - 22,969
      - run18_signoff.rst
+   * - 19
+     - 60a9f9f to the first sign-off (``make signoff``, clean clone); d7fbf84 for the threshold round and views
+     - sign-off and own checks after the ECO, in the RTL-freeze outline; the second sign-off, after the threshold round, was stopped by the machine's stop
+     - -0.98 (sign-off, SS, 1 endpoint ``u_cfg_ctrl.readback_word1[3]``; outputs +8.6)
+     - -0.98
+     - all pass (shift mode +4.6 at SS)
+     - 0
+     - 0 route, 0 DRC
+     - 112,888
+     - not kept (the build folder was lost)
+     - run19_signoff.rst
