@@ -64,8 +64,8 @@ check-floorplan: place
 		--floorplan $(flow_dir)/2_floorplan.odb --placed $(flow_dir)/3_place.odb --settings flow/floorplan.json
 
 # unit map of the placed design with the core_clk trunk from the clock tree stage; kept out of the stages' inputs
-PICTURE ?= runs/run18_units.png
-PICTURE_RUN ?= run 18
+PICTURE ?= runs/run20_units.png
+PICTURE_RUN ?= run 20
 PICTURE_SHAPES ?= $(flow_dir)/reports/unit_map.txt
 
 .PHONY: picture

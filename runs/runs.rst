@@ -251,3 +251,14 @@ Overflow and DRC are given once the run reaches routing.
      - 112,888
      - not kept (the build folder was lost)
      - run19_signoff.rst
+   * - 20
+     - d7fbf84 to routing, 6668804 from the finishing stage (``make signoff``, clean clone)
+     - the ECO's settling round; stopped during the shift round, with no sign-off yet
+     - +0.6 (flow, SS, after the settling round)
+     - 0
+     - +12.2 (flow, core_clk)
+     - 0
+     - 0 route; DRC not run
+     -
+     - 23,128 (flow, after the settling round)
+     - run20_signoff.rst

@@ -5,47 +5,49 @@ It takes recorded video lines from the chip's network on a 128-bit AXI4-Stream, 
 Every lane keeps the last 2 KiB it sent and replays it when the link partner asks over its 4-bit upstream channel, which also carries tunneled I2C to a shadow copy of each emulated sensor's registers.
 The block is one flat level, `lanark_atx`, with 12 SRAM macros.
 
-![Placed design by unit with the SRAMs outlined and the core_clk trunk, H-tree and split taps, run 18](runs/run18_units.png)
+![Placed design by unit with the SRAMs outlined and the core_clk trunk, H-tree and split taps, run 20](runs/run20_units.png)
 
-Run 18, one `make signoff` from a clean clone (commit 15837fd to the finishing stage, 7645423 for the ECO and views, 40b7a1c for sign-off), lays out the RTL with the ordering repairs (requests, shadow reads and read-back served in order across resets) and routes with V1 keep-outs around every cell's own vias. Sign-off finds no DRC marker, passes every timing, clock and crossing group, and gives `SIGNOFF FAIL` on two misses, listed in `signoff/pending`: the die area (41,397 um2 against 40,000), because the floorplan sized the outline from the larger repaired netlist (held at its RTL-freeze size since 8e29352, placed but not yet routed), and the VDD drop (3.19% against 3%) on that larger die (runs/run18_signoff.rst). Every project check passes.
+Run 19, one `make signoff` from a clean clone of 60a9f9f, lays out the RTL with the ordering repairs (requests, shadow reads and read-back served in order across resets) in the RTL-freeze outline of 227.34 x 175.5 um (runs/run19_signoff.rst).
+Its sign-off gives `SIGNOFF FAIL` on one functional setup path at SS, short by 0.98 ps; the die area and the static drop on both rails are met, the deck finds no DRC marker, every other timing, clock and crossing group passes, and every project check passes.
+Since d7fbf84 the flow ends with a threshold round after the ECO, which on run 19's database swapped that path's slowest cell to SLVT and left the flow's `core_clk` setup at +15.3 ps at SS; no sign-off of that commit has ended, so the layout is not signed off (run 20, runs/run20_signoff.rst, has reached the ECO).
 
-No release is signed off. Release 1.2 (run 16's database and views, commit eae6302) passes `signoff run --release` (runs/run16_release.rst), but its `make check-clock` misses the `core_clk` insertion and skew limits at SS (395.9 and 93.5 ps), so it is not signed off either; its views remain the hand-off set. Release 1.1 was run 15's database (runs/run15_release.rst) and Release 1.0 run 12's (runs/run12_release.rst). Open items are listed under Status.
+No release is signed off. Release 1.2 (run 16's database and views, commit eae6302) passes `signoff run --release` (runs/run16_release.rst), but its `make check-clock` misses the `core_clk` insertion and skew limits at SS (395.9 and 93.5 ps), and its RTL has none of the ordering repairs; its views remain the only hand-off set. Release 1.1 was run 15's database (runs/run15_release.rst) and Release 1.0 run 12's (runs/run12_release.rst). Open items are listed under Status.
 
 ## Targets and results
 
-Figures are from run 18 (runs/run18_signoff.rst): sign-off and the project's own checks on the database that `make signoff` built in a clean clone. The picture above is from the same run.
+Figures are from run 19 (runs/run19_signoff.rst): sign-off and the project's own checks on the database that `make signoff` built in a clean clone of 60a9f9f, before the threshold round. The picture above is from run 20, whose placement stage has the same inputs as run 19's.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lane throughput, lowest lane | 1000 words per 1000 cycles | 1000 | run 18, sign-off bench `test=workload` |
-| retransmission, request to first replayed word | 9 cycles at most | 6 | run 18, sign-off bench `test=replay` |
-| setup, functional mode, SS/TT/FF | 0 ps or better | registers +9.8 / +220.2 / +311.8 ps; outputs +0.4 / +15.2 / +22.9 ps | run 18, sign-off |
-| hold, functional mode, SS/TT/FF | 0 ps or better | registers +30.4 / +20.3 / +13.0 ps; lane outputs +3.4 / +16.2 / +23.8 ps | run 18, sign-off |
-| hold, shift mode, SS/TT/FF | 0 ps or better | +11.1 / +18.7 / +13.0 ps | run 18, sign-off |
-| lane window within a lane, SS and FF | 40 ps | 33.5 ps at most (lane 7, SS) | run 18, `make check-lanes` |
-| forwarded edge after data, SS and FF | 500 ± 60 ps | 490.7 to 531.7 ps at SS, 504.0 to 519.9 ps at FF | run 18, `make check-lanes` |
-| timing model against the lane table | 2 ps | 1.2 ps at most | run 18, `make check-views` |
-| scan shift through every chain | 18 chains | pass, 18,781 flops, 3,875 shift cycles | run 18, `make check-scan` |
-| core_clk insertion delay | 350 ps | 322.0 ps at SS, 242.6 ps at FF | run 18, `make check-clock` |
-| core_clk skew | 80 ps | 45.8 ps at SS, 40.4 ps at FF | run 18, `make check-clock` |
-| clock-pin slew at TT | 60 ps | 55.6 ps at most, 0 of 18,781 pins over | run 18, sign-off |
-| port registers from their clock's mean | 50 ps | 19.3 ps core_clk, 13.3 ps fab_clk at SS | run 18, sign-off |
-| slew, SS | 320 ps | 297.6 ps at most, 0 pins over | run 18, sign-off |
-| SLVT share of instances | 28% at most | 10.5% of 112,826 | run 18, `make check-slvt` |
-| detailed-route markers | 0 | 0, no overflow | run 18, sign-off |
-| DRC and LVS | no error beyond a stock block's | no marker beyond a stock block's; LVS pass | run 18, sign-off |
-| static IR drop per rail | 3% | 3.19% VDD (missed, listed), 2.54% VSS, fed at the bumps | run 18, sign-off (estimate: typical SRAM views) |
-| power, workload | | 95.2 mW at TT | run 18, sign-off (estimate) |
-| starting utilization | 53% | 53.7% over the core less the keep-out | run 18, `make check-utilization` |
-| outline | about 1.3:1, long side south | 231.61 x 178.74 um die (1.30:1) | run 18 |
-| die area | 40,000 um2 at most | 41,397 um2 (missed, listed) | run 18, sign-off goals |
-| size | about 50,000 instances | 97,573 synthesized, 112,814 placed (`LUT_DEPTH` 8) | run 18 |
-| CI time | 20 minutes | 13 minutes (806 s) | `bash .ci/run` from a clean clone of 8e29352, empty HOME |
+| lane throughput, lowest lane | 1000 words per 1000 cycles | 1000 | run 19, sign-off bench `test=workload` |
+| retransmission, request to first replayed word | 9 cycles at most | 6 | run 19, sign-off bench `test=replay` |
+| setup, functional mode, SS/TT/FF | 0 ps or better | registers -1.0 (missed, one endpoint) / +225.9 / +307.0 ps; outputs +8.6 / +18.8 / +23.9 ps | run 19, sign-off |
+| hold, functional mode, SS/TT/FF | 0 ps or better | registers +31.2 / +21.5 / +12.2 ps; lane outputs +2.4 / +16.2 / +24.6 ps | run 19, sign-off |
+| hold, shift mode, SS/TT/FF | 0 ps or better | +4.6 / +13.9 / +9.4 ps | run 19, sign-off |
+| lane window within a lane, SS and FF | 40 ps | 24.5 ps at most (lane 1, SS) | run 19, `make check-lanes` |
+| forwarded edge after data, SS and FF | 500 ± 60 ps | 498.1 to 532.5 ps at SS, 503.4 to 519.2 ps at FF | run 19, `make check-lanes` |
+| timing model against the lane table | 2 ps | 1.2 ps at most | run 19, `make check-views` |
+| scan shift through every chain | 18 chains | pass, 18,781 flops, 3,875 shift cycles | run 19, `make check-scan` |
+| core_clk insertion delay | 350 ps | 307.7 ps at SS, 232.3 ps at FF | run 19, `make check-clock` |
+| core_clk skew | 80 ps | 42.3 ps at SS, 33.9 ps at FF | run 19, `make check-clock` |
+| clock-pin slew at TT | 60 ps | 46.9 ps at most, 0 of 18,781 pins over | run 19, sign-off |
+| port registers from their clock's mean | 50 ps | 24.3 ps core_clk, 14.7 ps fab_clk at SS | run 19, sign-off |
+| slew, SS | 320 ps | 289.7 ps at most, 0 pins over | run 19, sign-off |
+| SLVT share of instances | 28% at most | 10.5% of 112,900 | run 19, `make check-slvt` |
+| detailed-route markers | 0 | 0, no overflow | run 19, sign-off |
+| DRC and LVS | no error beyond a stock block's | no marker beyond a stock block's; LVS pass | run 19, sign-off |
+| static IR drop per rail | 3% | 2.65% VDD, 2.39% VSS, fed at the bumps | run 19, sign-off (estimate: typical SRAM views) |
+| power, workload | | 95.2 mW at TT | run 19, sign-off (estimate) |
+| starting utilization | 53% | 55.7% over the core less the keep-out (within the 3 points that the check allows) | run 19, `make check-utilization` |
+| outline | about 1.3:1, long side south | 227.34 x 175.5 um die (1.30:1) | run 19 |
+| die area | 40,000 um2 at most | 39,898 um2 | run 19, sign-off goals |
+| size | about 50,000 instances | 97,573 synthesized, 112,888 placed (`LUT_DEPTH` 8) | run 19 |
+| CI time | 20 minutes | 13 minutes (806 s) alone on the machine of run 19; 33 minutes (2,000 s) on the machine of run 20 beside its ECO at 12 threads, not measured alone there | `bash .ci/run` from clean clones of 8e29352 and 6668804, empty HOME |
 
 ## Per-lane skew, Release 1.2 (run 16)
 
 Extracted data-to-clock figures of the eight lanes at SS and FF (late analysis without derates, both transitions of the 17 data and valid pins): the spread within a lane against 40 ps, and the rising edge of `tx_fclk[i]` after the lane's last and first pins against 500 ± 60 ps.
-The table is copied from doc/integration.rst, where scripts/integration_tables.py wrote it from run 16's lane arrivals (`make check-lanes`, then `make integration-tables RUN_NAME="run 16"`). The integration notes and the serializer constraints stay with the views of run 16; run 18's lane figures are in the targets above.
+The table is copied from doc/integration.rst, where scripts/integration_tables.py wrote it from run 16's lane arrivals (`make check-lanes`, then `make integration-tables RUN_NAME="run 16"`). The integration notes and the serializer constraints stay with the views of run 16; run 19's lane figures are in the targets above.
 Every lane is within budget here; the least margins are +19.9 ps at SS and +32.1 ps at FF. Sign-off's output checks, which add the 5% derates and the clock uncertainty, pass at every corner (lane 4's output hold +1.8 ps at SS is the least).
 
 | lane | corner | spread (ps) | margin to 40 ps | edge after last pin (ps) | edge after first pin (ps) | margin to 440 and 560 ps |
@@ -69,23 +71,25 @@ Every lane is within budget here; the least margins are +19.9 ps at SS and +32.1
 
 ## Status
 
-Closed: the specification and interface documents, the design review, the Murphi models of retransmission, the reference model, the RTL of every unit at full size, the self-checking bench (every run passes; coverage 100% of lines and branches; 28 of 30 and 19 of 20 mutants caught by the design's own bench at 059d894), the constraints of both modes, every flow stage from synthesis through the ECO to the hand-off views, the integration notes (doc/integration.rst, tables from run 16), and the project's own check scripts.
-The `core_clk` tree meets its insertion and skew limits (runs 17 and 18): every cell in SLVT, ICGx8DC gate copies and taps of at most eight copies (runs/run17_clock_tree.rst).
-The detailed router keeps 5 nm more than the LEF's V1 spacing around every cell's own V1s (flow/scripts/cut_keepout.tcl), for the deck's 23 nm corner rule (V1.S.2) that run 17's one DRC marker broke; run 18's sign-off found none.
-The ECO has four rounds (flow/scripts/eco.tcl): the functional round; a settling round that repairs again on the functional round's own extraction, since the repairs time the nets they add without wire (runs/run13_eco_settle.rst); the shift round; and a trimming round that repairs functional setup by sizes and threshold flavours only, with every hold buffer held. Slew is fixed first by sizing up the drivers of nets over 288 ps, which keeps the extraction valid. A round that changes no cell, placement or connection keeps its database without a route.
-The shift round puts its hold buffers on the branches that need them (flow/scripts/eco_branches.tcl), and each round reads the extraction before its constraints, so that the ports are timed from a register chosen on the extracted tree.
+Closed: the specification and interface documents, the design review, the Murphi models of retransmission, the reference model, the RTL of every unit at full size, the self-checking bench (every run passes; coverage 100% of lines and branches; in run 19's sign-off, 28 of 30 mutants caught by all benches together and 20 of 20 by the control bench), the constraints of both modes, every flow stage from synthesis through the ECO and the threshold round to the hand-off views, the integration notes (doc/integration.rst, tables from run 16), and the project's own check scripts.
+The `core_clk` tree has every cell in SLVT, ICGx8DC gate copies and taps of at most eight copies (runs/run17_clock_tree.rst).
+The detailed router keeps 5 nm more than the LEF's V1 spacing around every cell's own V1s (flow/scripts/cut_keepout.tcl), for the deck's 23 nm corner rule (V1.S.2), in routing and in each ECO round.
+The ECO has four rounds (flow/scripts/eco.tcl): the functional round; a settling round that repairs again on the functional round's own extraction, since the repairs time the nets they add without wire (runs/run13_eco_settle.rst); the shift round, which puts its hold buffers on the branches that need them (flow/scripts/eco_branches.tcl); and a trimming round that repairs functional setup by sizes and threshold flavours only, with every hold buffer held. Slew is fixed first by sizing up the drivers of nets over 288 ps, which keeps the extraction valid. A round that changes no cell, placement or connection keeps its database without a route. Each round reads the extraction before its constraints, so that the ports are timed from a register chosen on the extracted tree. Each round starts from a copy of the previous round's result and keeps its own, so that a stopped ECO goes on after the last round that ended.
+After the ECO, the threshold round (flow/scripts/vt_swap.tcl) swaps cells on functional register paths under 3 ps of setup slack at SS to their SLVT twins, which share footprint and pins, so nothing is routed again; a swap that leaves under 10 ps of hold through the cell is undone.
+Every ECO script in the tree runs within `make signoff`; there is no separate patch.
 
-Open, each with its figure in `signoff/pending` or below:
+Open, each with its figure:
 
-- Die area 41,397 um2 against 40,000 (run 18): run 18's floorplan sized the core from the netlist at 53%, and the repaired RTL added 5.3% of cell area. Since aefe4a8 the floorplan holds the RTL-freeze outline (227.34 x 175.5 um die), where the same netlist fills 55.0% of the core at floorplan and 55.7% of the core less the keep-out at placement, within both checks' tolerances; it has been placed, not routed.
-- Static drop on VDD 3.19% against 3% (run 18), at the north ingest register file, with the bump feed points written for the smaller die (run 17: 2.61%).
-- In shift mode the flow reads the inputs' hold 3.3 to 3.4 ps below sign-off at SS (run 17, runs/run17_signoff.rst, not measured again in run 18): a session with both corners holds one reference register for the port constraints, sign-off one for each corner. Between registers the two agree within 0.1 ps.
-- Each ECO round that changes anything still routes about 4,200 unchanged nets whose wires end on a routing-cell line over a pin (run 18: 6,062 in the functional round). The cause is the grid's origin against the tracks; the global router's grid origin option does not move the database's grid that the detailed router reads (runs/run17_signoff.rst).
+- No sign-off of the current flow has ended. Run 19's sign-off, before the threshold round, misses functional setup at SS by 0.98 ps on one endpoint, `u_cfg_ctrl.field_hit[1]` to `u_cfg_ctrl.readback_word1[3]`: the trimming round read +9.8 ps on it before its route and -1.0 ps after. The threshold round's swap of `_107248_` to SLVT gives the flow +35.0 ps on that endpoint and +15.3 ps on the next `core_clk` path at SS, with 126.2 ps of hold left through the cell (run 19).
+- In shift mode the flow reads the inputs' hold about 4 ps below sign-off at SS (run 19: +0.3 ps in the shift round's report, +4.6 ps in sign-off, `s_axis_tdest[1]` to `u_ingest_rx.s_axis_dest_ready[7]`): a session with both corners holds one reference register for the port constraints, sign-off one for each corner.
+- Each ECO round that changes anything still routes about 4,500 to 6,000 unchanged nets whose wires end on a routing-cell line over a pin (run 19: 5,959 in the functional round). The cause is the grid's origin against the tracks; the global router's grid origin option does not move the database's grid that the detailed router reads (runs/run17_signoff.rst).
+- The threshold round's undo branch (hold under 10 ps through a swapped cell) has not been seen to act: run 19's one swap left 126.2 ps.
+- `make signoff` from a clean clone took about four hours in run 19. Run 20, the same command at d7fbf84 on a machine on which each stage takes two to three times as long, had ended the ECO's functional and settling rounds when it was stopped (runs/run20_signoff.rst); its figures up to there equal run 19's. Each stage keeps its database and the ECO each round's, so that the run goes on from the last one that ended.
 
-Two mutants of the current draw survive the bench (sign-off mutants at 059d894): a lane gate's test enable, which changes nothing at the ports once a reset has acted, and the first stage of one upstream reset synchronizer, which the clear handshake hides (runs/run11_mutants.rst).
+Two mutants of the current draw survive the bench (run 19's sign-off): a lane gate's test enable (`u_lane_6.u_cg`, stuck at 0), which changes nothing at the ports once a reset has acted, and the first stage of one upstream reset synchronizer (`u_up_rst_sync_4`, stuck at 1), which the clear handshake hides (runs/run11_mutants.rst).
 The replay from the window row being filled is reached only at a table depth above 8, so `make bench-depth` runs it at 32 outside sign-off, whose runs keep the design's depth.
 The size is about twice the requirement's estimate of 50,000 instances, although the table depth is at the smallest value accepted; run 1 gives the reason.
-`make signoff` takes about three and a half hours at 8 and 12 threads (run 18): placement done within 5 minutes, clock trees 15 minutes, routing 51 minutes, the ECO's four rounds 82 minutes, views 13 minutes, sign-off 33 minutes and the own checks about 15 minutes.
+`make signoff` took about four hours at 8 and 12 threads in run 19: placement done within 5 minutes, clock trees 18 minutes, routing 46 minutes, finishing 3 minutes, the ECO's four rounds 93 minutes, views 12 minutes, sign-off 34 minutes and the own checks about 15 minutes; the threshold round took 3 minutes.
 
 ## RTL freeze
 
@@ -113,8 +117,8 @@ The test command is `bash .ci/run`. It runs `make ci`: sign-off's function check
 | `make early` | `signoff run --early` on the placed database |
 | `make checks` | the project's own checks (clock tree, lane skew, SLVT share, utilization, four-state simulation, scan shift, timing model against the lane table) |
 | `make integration-tables` | the generated tables of the integration notes and the serializer constraints, from the views (`RUN_NAME="run N"`) |
-| `make picture` | the unit map of the placed design with the `core_clk` trunk (runs/run18_units.png) |
-| `make views` | clock trees, routing, GDS, ECO and the hand-off views under `build/flow` and `build/views` |
+| `make picture` | the unit map of the placed design with the `core_clk` trunk (runs/run20_units.png) |
+| `make views` | clock trees, routing, GDS, ECO, threshold round and the hand-off views under `build/flow` and `build/views` |
 | `make signoff` | everything from a clean checkout, then sign-off and the own checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make power-sources` | the bump feed points for sign-off's drop analysis, from the floorplan database |
 
