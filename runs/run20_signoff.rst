@@ -5,7 +5,7 @@ Run 20 lays out the same RTL and outline as run 19 (runs/run19_signoff.rst), fro
 The command is ``make signoff THREADS=8 ROUTE_THREADS=12 SIGNOFF_FLAGS=--record RUN_NAME="run 20"``, started at d7fbf84 at 18:46.
 At 21:27, once routing had ended and its stamp was written, make was stopped during the finishing stage and started again with the same command in the same clone brought to 6668804, which changes only how the ECO stage copies its databases (0b50da7, b284ceb) and the run records; no stage's inputs changed, so every stage up to routing was up to date and the finishing stage ran again from its start.
 
-The run was stopped at 00:45 during the ECO's shift round, after the functional and settling rounds had ended and kept their databases (6_eco_func.* and 6_eco_settle.*) with their stamps.
+The run was stopped at 00:19, during the detailed route of the ECO's shift round, after the functional and settling rounds had ended and kept their databases (6_eco_func.* and 6_eco_settle.*) with their stamps.
 It has no sign-off, own checks or hand-off views yet. The same command in the same clone, with its build folder, goes on from the shift round.
 
 Stages
