@@ -119,7 +119,7 @@ Every fix below is in the specification and the interface document, and the last
 Ordering after RTL freeze
 -------------------------
 
-Cases O1 to O4 were found at the ports with legal input on the RTL frozen at a62f3a3, and each was repaired in the RTL and laid out again in runs 18 and 19.
+Cases O1 to O4 were found at the ports with legal input on the RTL frozen at a62f3a3, and each was repaired in the RTL and laid out again in runs 18 to 20; run 20 is signed off.
 
 .. list-table::
    :header-rows: 1
@@ -190,4 +190,4 @@ Because this changes the cells that every gate enable and every tap drives, case
      - The kit's DRC deck asks 23 nm corner to corner between two V1s that both carry an M2 end cap (V1.S.2), while the technology LEF gives the router 18 nm. The ICGx8DC draws twelve V1s in its pins, so a router via on a pin can land between the two. Run 17's sign-off DRC found one such pair on the clock pin of ``u_cfg_ctrl.u_cg.u_icg_copy97``, 18.4 nm from one of the cell's own V1s.
      - high
      - While the detailed router runs, in the route stage and in each ECO round, every V1 of every placed cell (pins and obstructions) is covered by an obstruction 5 nm larger on each side, and the obstructions are removed before the database is written (flow/scripts/cut_keepout.tcl).
-     - sign-off drc (runs 18 and 19: no V1.S.2 marker)
+     - sign-off drc (runs 18 to 20: no V1.S.2 marker in the windows that the deck ran on)
