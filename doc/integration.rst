@@ -7,7 +7,7 @@ The supply pins are the M8 and M9 straps of the power grid.
 Signals inside the block use M1 to M7 only.
 
 The figures in this document come from run 20, ``make signoff`` in a clean clone, and its views (project overview, table of targets).
-Sign-off passes on run 20, and so does every project check (see What was checked).
+Sign-off and the release bars pass on run 20, and so does every project check (see What was checked): run 20 is Release 1.3.
 
 Hand-off views
 --------------
@@ -628,6 +628,9 @@ What was checked
    * - core_clk insertion and skew
      - ``make check-clock``
      - pass, 307.7 ps and 42.3 ps at SS against 350 and 80, 232.3 ps and 33.9 ps at FF
+   * - the release bars
+     - ``signoff run --release``
+     - pass (Release 1.3)
 
 Not checked: the abstract against the layout (its pins and straps are copied from the database), the timing model's input checks and north-edge arcs against flat timing, the shift-mode hand-off constraints beyond being read by OpenSTA, and the chip-level wires between block and serializer.
 Timing through the SRAMs, among it the north inputs' checks at the ingest register files, rests on typical-only views and is an estimate at SS and FF.

@@ -252,13 +252,13 @@ Overflow and DRC are given once the run reaches routing.
      - not kept (the build folder was lost)
      - run19_signoff.rst
    * - 20
-     - d7fbf84 to routing, 6668804 from the finishing stage (``make signoff``, clean clone)
-     - the ECO's settling round; stopped during the shift round, with no sign-off yet
-     - +0.6 (flow, SS, after the settling round)
+     - d7fbf84 to routing, 6668804 for finishing and the ECO's first two rounds, f3ea08a from the shift round (``make signoff``, clean clone)
+     - sign-off and own checks after the ECO and the threshold round; Release 1.3
+     - +8.6 (sign-off, SS, lane 3 output; registers +15.3)
      - 0
-     - +12.2 (flow, core_clk)
+     - all pass (shift mode +4.6 at SS)
      - 0
-     - 0 route; DRC not run
-     -
-     - 23,128 (flow, after the settling round)
-     - run20_signoff.rst
+     - 0 route, 0 DRC (sampled windows)
+     - 112,888
+     - 23,139 (flow, after the ECO)
+     - run20_signoff.rst, run20_release.rst
