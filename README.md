@@ -7,89 +7,90 @@ The block is one flat level, `lanark_atx`, with 12 SRAM macros.
 
 ![Placed design by unit with the SRAMs outlined and the core_clk trunk, H-tree and split taps, run 20](runs/run20_units.png)
 
-Run 19, one `make signoff` from a clean clone of 60a9f9f, lays out the RTL with the ordering repairs (requests, shadow reads and read-back served in order across resets) in the RTL-freeze outline of 227.34 x 175.5 um (runs/run19_signoff.rst).
-Its sign-off gives `SIGNOFF FAIL` on one functional setup path at SS, short by 0.98 ps; the die area and the static drop on both rails are met, the deck finds no DRC marker, every other timing, clock and crossing group passes, and every project check passes.
-Since d7fbf84 the flow ends with a threshold round after the ECO, which on run 19's database swapped that path's slowest cell to SLVT and left the flow's `core_clk` setup at +15.3 ps at SS; no sign-off of that commit has ended, so the layout is not signed off (run 20, runs/run20_signoff.rst, has reached the ECO).
+![Routed layout of Release 1.3, M2 to M7 of run 20's final GDS, drawn by flow/scripts/layout_image.py](runs/run20_layout.png)
 
-No release is signed off. Release 1.2 (run 16's database and views, commit eae6302) passes `signoff run --release` (runs/run16_release.rst), but its `make check-clock` misses the `core_clk` insertion and skew limits at SS (395.9 and 93.5 ps), and its RTL has none of the ordering repairs; its views remain the only hand-off set. Release 1.1 was run 15's database (runs/run15_release.rst) and Release 1.0 run 12's (runs/run12_release.rst). Open items are listed under Status.
+Release 1.3 is run 20's database and hand-off views (runs/run20_signoff.rst): `make signoff` from a clean clone gives `SIGNOFF PASS` and every project check passes, and `signoff run --release` passes on the same database (runs/run20_release.rst).
+It lays out the RTL with the ordering repairs (requests, shadow reads and read-back served in order across resets) in the RTL-freeze outline of 227.34 x 175.5 um.
+The hand-off views, the integration notes (doc/integration.rst) and the serializer constraints (constraints/lanark_atx.serializer.sdc) are run 20's.
+Releases 1.2 (run 16, runs/run16_release.rst), 1.1 (run 15) and 1.0 (run 12) came before the ordering repairs; every run is listed in runs/runs.rst.
 
 ## Targets and results
 
-Figures are from run 19 (runs/run19_signoff.rst): sign-off and the project's own checks on the database that `make signoff` built in a clean clone of 60a9f9f, before the threshold round. The picture above is from run 20, whose placement stage has the same inputs as run 19's.
+Figures are from run 20 (runs/run20_signoff.rst): sign-off and the project's own checks on the database that `make signoff` built in a clean clone of d7fbf84, continued in the same clone at 6668804 and f3ea08a, which change no stage's inputs. The pictures above are from the same run: the unit map from its placement (`make picture`), the wires from its final GDS.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lane throughput, lowest lane | 1000 words per 1000 cycles | 1000 | run 19, sign-off bench `test=workload` |
-| retransmission, request to first replayed word | 9 cycles at most | 6 | run 19, sign-off bench `test=replay` |
-| setup, functional mode, SS/TT/FF | 0 ps or better | registers -1.0 (missed, one endpoint) / +225.9 / +307.0 ps; outputs +8.6 / +18.8 / +23.9 ps | run 19, sign-off |
-| hold, functional mode, SS/TT/FF | 0 ps or better | registers +31.2 / +21.5 / +12.2 ps; lane outputs +2.4 / +16.2 / +24.6 ps | run 19, sign-off |
-| hold, shift mode, SS/TT/FF | 0 ps or better | +4.6 / +13.9 / +9.4 ps | run 19, sign-off |
-| lane window within a lane, SS and FF | 40 ps | 24.5 ps at most (lane 1, SS) | run 19, `make check-lanes` |
-| forwarded edge after data, SS and FF | 500 ± 60 ps | 498.1 to 532.5 ps at SS, 503.4 to 519.2 ps at FF | run 19, `make check-lanes` |
-| timing model against the lane table | 2 ps | 1.2 ps at most | run 19, `make check-views` |
-| scan shift through every chain | 18 chains | pass, 18,781 flops, 3,875 shift cycles | run 19, `make check-scan` |
-| core_clk insertion delay | 350 ps | 307.7 ps at SS, 232.3 ps at FF | run 19, `make check-clock` |
-| core_clk skew | 80 ps | 42.3 ps at SS, 33.9 ps at FF | run 19, `make check-clock` |
-| clock-pin slew at TT | 60 ps | 46.9 ps at most, 0 of 18,781 pins over | run 19, sign-off |
-| port registers from their clock's mean | 50 ps | 24.3 ps core_clk, 14.7 ps fab_clk at SS | run 19, sign-off |
-| slew, SS | 320 ps | 289.7 ps at most, 0 pins over | run 19, sign-off |
-| SLVT share of instances | 28% at most | 10.5% of 112,900 | run 19, `make check-slvt` |
-| detailed-route markers | 0 | 0, no overflow | run 19, sign-off |
-| DRC and LVS | no error beyond a stock block's | no marker beyond a stock block's; LVS pass | run 19, sign-off |
-| static IR drop per rail | 3% | 2.65% VDD, 2.39% VSS, fed at the bumps | run 19, sign-off (estimate: typical SRAM views) |
-| power, workload | | 95.2 mW at TT | run 19, sign-off (estimate) |
-| starting utilization | 53% | 55.7% over the core less the keep-out (within the 3 points that the check allows) | run 19, `make check-utilization` |
-| outline | about 1.3:1, long side south | 227.34 x 175.5 um die (1.30:1) | run 19 |
-| die area | 40,000 um2 at most | 39,898 um2 | run 19, sign-off goals |
-| size | about 50,000 instances | 97,573 synthesized, 112,888 placed (`LUT_DEPTH` 8) | run 19 |
-| CI time | 20 minutes | 13 minutes (806 s) alone on the machine of run 19; 33 minutes (2,000 s) on the machine of run 20 beside its ECO at 12 threads, not measured alone there | `bash .ci/run` from clean clones of 8e29352 and 6668804, empty HOME |
+| lane throughput, lowest lane | 1000 words per 1000 cycles | 1000 | run 20, sign-off bench `test=workload` |
+| retransmission, request to first replayed word | 9 cycles at most | 6 | run 20, sign-off bench `test=replay` |
+| setup, functional mode, SS/TT/FF | 0 ps or better | registers +15.3 / +225.9 / +307.0 ps; outputs +8.6 / +18.8 / +23.9 ps | run 20, sign-off |
+| hold, functional mode, SS/TT/FF | 0 ps or better | registers +31.2 / +21.5 / +12.2 ps; lane outputs +2.4 / +16.2 / +24.6 ps | run 20, sign-off |
+| hold, shift mode, SS/TT/FF | 0 ps or better | +4.6 / +13.9 / +9.4 ps | run 20, sign-off |
+| lane window within a lane, SS and FF | 40 ps | 24.5 ps at most (lane 1, SS) | run 20, `make check-lanes` |
+| forwarded edge after data, SS and FF | 500 ± 60 ps | 498.1 to 532.5 ps at SS, 503.4 to 519.2 ps at FF | run 20, `make check-lanes` |
+| timing model against the lane table | 2 ps | 1.2 ps at most | run 20, `make check-views` |
+| scan shift through every chain | 18 chains | pass, 18,781 flops, 3,875 shift cycles | run 20, `make check-scan` |
+| core_clk insertion delay | 350 ps | 307.7 ps at SS, 232.3 ps at FF | run 20, `make check-clock` |
+| core_clk skew | 80 ps | 42.3 ps at SS, 33.9 ps at FF | run 20, `make check-clock` |
+| clock-pin slew at TT | 60 ps | 46.9 ps at most, 0 of 18,781 pins over | run 20, sign-off |
+| port registers from their clock's mean | 50 ps | 24.3 ps core_clk, 14.7 ps fab_clk at SS | run 20, sign-off |
+| slew, SS | 320 ps | 289.7 ps at most, 0 pins over | run 20, sign-off |
+| SLVT share of instances | 28% at most | 10.5% of 112,900 | run 20, `make check-slvt` |
+| detailed-route markers | 0 | 0, no overflow | run 20, sign-off |
+| DRC and LVS | no error beyond a stock block's | no marker beyond a stock block's, on the 83 of the die's 414 windows that the deck ran on; LVS pass (metal traced to the cells' pins, no device-level deck in the kit) | run 20, sign-off |
+| static IR drop per rail | 3% | 2.65% VDD, 2.39% VSS, fed at the bumps | run 20, sign-off (estimate: typical SRAM views) |
+| power, workload | | 95.2 mW at TT | run 20, sign-off (estimate) |
+| starting utilization | 53% | 55.7% over the core less the keep-out (within the 3 points that the check allows) | run 20, `make check-utilization` |
+| outline | about 1.3:1, long side south | 227.34 x 175.5 um die (1.30:1) | run 20 |
+| die area | 40,000 um2 at most | 39,898 um2 | run 20, sign-off goals |
+| size | about 50,000 instances | 97,573 synthesized, 112,888 placed (`LUT_DEPTH` 8) | run 20 |
+| CI time | 20 minutes | 30 minutes (1,802 s, exit 0) alone on the machine of run 20: missed there; 13 minutes (806 s) on the machine of run 19 | `bash .ci/run` from clean clones of 161800f and 8e29352, empty HOME |
 
-## Per-lane skew, Release 1.2 (run 16)
+## Per-lane skew (run 20)
 
 Extracted data-to-clock figures of the eight lanes at SS and FF (late analysis without derates, both transitions of the 17 data and valid pins): the spread within a lane against 40 ps, and the rising edge of `tx_fclk[i]` after the lane's last and first pins against 500 ± 60 ps.
-The table is copied from doc/integration.rst, where scripts/integration_tables.py wrote it from run 16's lane arrivals (`make check-lanes`, then `make integration-tables RUN_NAME="run 16"`). The integration notes and the serializer constraints stay with the views of run 16; run 19's lane figures are in the targets above.
-Every lane is within budget here; the least margins are +19.9 ps at SS and +32.1 ps at FF. Sign-off's output checks, which add the 5% derates and the clock uncertainty, pass at every corner (lane 4's output hold +1.8 ps at SS is the least).
+The table is copied from doc/integration.rst, where scripts/integration_tables.py wrote it from run 20's lane arrivals (`make check-lanes`, then `make integration-tables RUN_NAME="run 20"`).
+Every lane is within budget; the least margins are +15.5 ps at SS and +30.2 ps at FF. Sign-off's output checks, which add the 5% derates and the clock uncertainty, pass at every corner (lane 7's output hold +2.4 ps at SS is the least).
 
 | lane | corner | spread (ps) | margin to 40 ps | edge after last pin (ps) | edge after first pin (ps) | margin to 440 and 560 ps |
 |---|---|---|---|---|---|---|
-| 0 | SS | 20.1 | +19.9 | 508.3 | 528.4 | +31.6 |
-| 1 | SS | 16.3 | +23.7 | 509.9 | 526.2 | +33.8 |
-| 2 | SS | 15.4 | +24.6 | 509.2 | 524.6 | +35.4 |
-| 3 | SS | 19.4 | +20.6 | 500.9 | 520.4 | +39.6 |
-| 4 | SS | 17.9 | +22.1 | 514.4 | 532.4 | +27.6 |
-| 5 | SS | 14.9 | +25.1 | 506.7 | 521.6 | +38.4 |
-| 6 | SS | 19.6 | +20.4 | 502.4 | 522.0 | +38.0 |
-| 7 | SS | 16.7 | +23.3 | 507.9 | 524.7 | +35.3 |
-| 0 | FF | 7.6 | +32.4 | 510.5 | 518.1 | +41.9 |
-| 1 | FF | 7.5 | +32.5 | 509.9 | 517.4 | +42.6 |
-| 2 | FF | 6.6 | +33.4 | 510.3 | 516.9 | +43.1 |
-| 3 | FF | 7.0 | +33.0 | 508.0 | 515.0 | +45.0 |
-| 4 | FF | 6.7 | +33.3 | 514.2 | 521.0 | +39.0 |
-| 5 | FF | 6.1 | +33.9 | 509.3 | 515.4 | +44.6 |
-| 6 | FF | 6.4 | +33.6 | 509.5 | 515.9 | +44.1 |
-| 7 | FF | 7.9 | +32.1 | 508.5 | 516.4 | +43.6 |
+| 0 | SS | 18.7 | +21.3 | 512.4 | 531.2 | +28.8 |
+| 1 | SS | 24.5 | +15.5 | 499.0 | 523.5 | +36.5 |
+| 2 | SS | 19.2 | +20.8 | 512.5 | 531.6 | +28.4 |
+| 3 | SS | 24.2 | +15.8 | 498.6 | 522.8 | +37.2 |
+| 4 | SS | 16.8 | +23.2 | 503.2 | 520.1 | +39.9 |
+| 5 | SS | 21.2 | +18.8 | 498.1 | 519.2 | +40.8 |
+| 6 | SS | 22.9 | +17.1 | 504.4 | 527.3 | +32.7 |
+| 7 | SS | 20.5 | +19.5 | 512.0 | 532.5 | +27.5 |
+| 0 | FF | 7.9 | +32.1 | 510.9 | 518.8 | +41.2 |
+| 1 | FF | 9.2 | +30.8 | 503.4 | 512.6 | +47.4 |
+| 2 | FF | 9.8 | +30.2 | 509.3 | 519.0 | +41.0 |
+| 3 | FF | 8.5 | +31.5 | 504.2 | 512.7 | +47.3 |
+| 4 | FF | 5.1 | +34.9 | 508.6 | 513.8 | +46.2 |
+| 5 | FF | 6.6 | +33.4 | 504.4 | 511.0 | +49.0 |
+| 6 | FF | 7.7 | +32.3 | 506.6 | 514.4 | +45.6 |
+| 7 | FF | 7.1 | +32.9 | 512.1 | 519.2 | +40.8 |
 
 ## Status
 
-Closed: the specification and interface documents, the design review, the Murphi models of retransmission, the reference model, the RTL of every unit at full size, the self-checking bench (every run passes; coverage 100% of lines and branches; in run 19's sign-off, 28 of 30 mutants caught by all benches together and 20 of 20 by the control bench), the constraints of both modes, every flow stage from synthesis through the ECO and the threshold round to the hand-off views, the integration notes (doc/integration.rst, tables from run 16), and the project's own check scripts.
+Closed: the specification and interface documents, the design review, the Murphi models of retransmission, the reference model, the RTL of every unit at full size, the self-checking bench (every run passes; coverage 100% of lines and branches; in run 20's sign-off the design's own bench catches 28 of 30 mutants of the main draw and 19 of 20 of the control draw, and all benches together 20 of 20 of the control draw), the constraints of both modes, every flow stage from synthesis through the ECO and the threshold round to the hand-off views, the integration notes (doc/integration.rst, from run 20), and the project's own check scripts.
 The `core_clk` tree has every cell in SLVT, ICGx8DC gate copies and taps of at most eight copies (runs/run17_clock_tree.rst).
 The detailed router keeps 5 nm more than the LEF's V1 spacing around every cell's own V1s (flow/scripts/cut_keepout.tcl), for the deck's 23 nm corner rule (V1.S.2), in routing and in each ECO round.
-The ECO has four rounds (flow/scripts/eco.tcl): the functional round; a settling round that repairs again on the functional round's own extraction, since the repairs time the nets they add without wire (runs/run13_eco_settle.rst); the shift round, which puts its hold buffers on the branches that need them (flow/scripts/eco_branches.tcl); and a trimming round that repairs functional setup by sizes and threshold flavours only, with every hold buffer held. Slew is fixed first by sizing up the drivers of nets over 288 ps, which keeps the extraction valid. A round that changes no cell, placement or connection keeps its database without a route. Each round reads the extraction before its constraints, so that the ports are timed from a register chosen on the extracted tree. Each round starts from a copy of the previous round's result and keeps its own, so that a stopped ECO goes on after the last round that ended.
+The ECO has four rounds (flow/scripts/eco.tcl): the functional round; a settling round that repairs again on the functional round's own extraction, since the repairs time the nets they add without wire (runs/run13_eco_settle.rst); the shift round, which puts its hold buffers on the branches that need them (flow/scripts/eco_branches.tcl); and a trimming round that repairs functional setup by sizes and threshold flavours only, with every hold buffer held. Slew is fixed first by sizing up the drivers of nets over 288 ps, which keeps the extraction valid. A round that changes no cell, placement or connection keeps its database without a route. Each round reads the extraction before its constraints, so that the ports are timed from a register chosen on the extracted tree. Each round starts from a copy of the previous round's result and keeps its own, so that a stopped ECO goes on after the last round that ended (run 20 went on so from its shift round).
 After the ECO, the threshold round (flow/scripts/vt_swap.tcl) swaps cells on functional register paths under 3 ps of setup slack at SS to their SLVT twins, which share footprint and pins, so nothing is routed again; a swap that leaves under 10 ps of hold through the cell is undone.
 Every ECO script in the tree runs within `make signoff`; there is no separate patch.
 
 Open, each with its figure:
 
-- No sign-off of the current flow has ended. Run 19's sign-off, before the threshold round, misses functional setup at SS by 0.98 ps on one endpoint, `u_cfg_ctrl.field_hit[1]` to `u_cfg_ctrl.readback_word1[3]`: the trimming round read +9.8 ps on it before its route and -1.0 ps after. The threshold round's swap of `_107248_` to SLVT gives the flow +35.0 ps on that endpoint and +15.3 ps on the next `core_clk` path at SS, with 126.2 ps of hold left through the cell (run 19).
-- In shift mode the flow reads the inputs' hold about 4 ps below sign-off at SS (run 19: +0.3 ps in the shift round's report, +4.6 ps in sign-off, `s_axis_tdest[1]` to `u_ingest_rx.s_axis_dest_ready[7]`): a session with both corners holds one reference register for the port constraints, sign-off one for each corner.
-- Each ECO round that changes anything still routes about 4,500 to 6,000 unchanged nets whose wires end on a routing-cell line over a pin (run 19: 5,959 in the functional round). The cause is the grid's origin against the tracks; the global router's grid origin option does not move the database's grid that the detailed router reads (runs/run17_signoff.rst).
-- The threshold round's undo branch (hold under 10 ps through a swapped cell) has not been seen to act: run 19's one swap left 126.2 ps.
-- `make signoff` from a clean clone took about four hours in run 19. Run 20, the same command at d7fbf84 on a machine on which each stage takes two to three times as long, had ended the ECO's functional and settling rounds when it was stopped (runs/run20_signoff.rst); its figures up to there equal run 19's. Each stage keeps its database and the ECO each round's, so that the run goes on from the last one that ended.
+- In shift mode the flow reads the inputs' hold about 4 ps below sign-off at SS (run 20: +0.3 ps in the shift round's report, +4.6 ps in sign-off, `s_axis_tdest[1]` to `u_ingest_rx.s_axis_dest_ready[7]`): a session with both corners holds one reference register for the port constraints, sign-off one for each corner.
+- Each ECO round that changes anything still routes about 4,500 to 6,000 unchanged nets whose wires end on a routing-cell line over a pin (run 20: 5,959 in the functional round). The cause is the grid's origin against the tracks; the global router's grid origin option does not move the database's grid that the detailed router reads (runs/run17_signoff.rst).
+- CI takes 30 minutes (1,802 s) against 20 on the machine of run 20, run alone from a clean clone of 161800f; the same checks took 806 s on the machine of run 19.
+- The threshold round's undo branch (hold under 10 ps through a swapped cell) did not act in run 20, whose one swap left 126.2 ps of hold through the cell, so that branch has not been seen to act.
 
-Two mutants of the current draw survive the bench (run 19's sign-off): a lane gate's test enable (`u_lane_6.u_cg`, stuck at 0), which changes nothing at the ports once a reset has acted, and the first stage of one upstream reset synchronizer (`u_up_rst_sync_4`, stuck at 1), which the clear handshake hides (runs/run11_mutants.rst).
+Two mutants survive the bench in run 20's sign-off: a lane gate's test enable (`u_lane_6.u_cg`, stuck at 0), which changes nothing at the ports once a reset has acted, and the first stage of one upstream reset synchronizer (`u_up_rst_sync_4`, stuck at 1), which the clear handshake hides (runs/run11_mutants.rst).
+Under the release bars, which count the design's own bench alone, control mutant 106 survives as well: `u_cfg_ctrl.test_mode` stuck at 0 in the reset stage of `u_up_rx_6.u_clear_read`, which only the scan bench catches (runs/run20_release.rst). No test of the design's own bench drives that reset bypass yet.
 The replay from the window row being filled is reached only at a table depth above 8, so `make bench-depth` runs it at 32 outside sign-off, whose runs keep the design's depth.
 The size is about twice the requirement's estimate of 50,000 instances, although the table depth is at the smallest value accepted; run 1 gives the reason.
-`make signoff` took about four hours at 8 and 12 threads in run 19: placement done within 5 minutes, clock trees 18 minutes, routing 46 minutes, finishing 3 minutes, the ECO's four rounds 93 minutes, views 12 minutes, sign-off 34 minutes and the own checks about 15 minutes; the threshold round took 3 minutes.
+`make signoff` at 8 and 12 threads took 530 minutes of stage time in run 20: synthesis, floorplan and placement 13, clock trees 42, routing 106, finishing 8, the ECO's four rounds 240, the threshold round 5, views 28, sign-off 70 and the own checks 18. Each stage there took two to three times as long as on the machine of run 19, where the same stages up to the first sign-off took about four hours.
 
 ## RTL freeze
 
